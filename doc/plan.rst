@@ -1,0 +1,544 @@
+.. ============================================================================
+.. plan.rst -- Diffa-CAE specification, floorplan and clocking
+.. ============================================================================
+
+==========================
+Diffa-CAE plan
+==========================
+
+1 Design
+========
+
+Diffa-CAE aggregates the matching costs of a stereo pair with three banks of
+first-order recursive filters whose weights follow the edges of a guide
+image. It is hardened as one flat ASAP7 block, top module ``diffa_cae``, of
+about 52,000 cells and eight single-port SRAM macros, and it processes one
+pixel per core cycle at 1.0 GHz in the slow corner (SS, 0.63 V, 100 C). What
+is seen at its ports and registers is given in the Diffa-CAE interface
+specification. This document gives the implementation behind it.
+
+Each frame passes through the block twice. Pass 1 filters every row
+left-to-right, then right-to-left behind a row reversal buffer, then
+top-down. Pass 2 receives the pass-1 rows of each stripe bottom row first and
+filters top-down in stream order, which is bottom-up in the image. The
+parameter ``LANES`` sets the lane count of every bank. The architecture
+allows 12 to 16 lanes, and 16 is planned. All sizes below are for 16 lanes.
+
+The block has one sign-off level, ``diffa_cae``, with its limits in
+``signoff/diffa_cae.limits.toml``.
+
+1.1 Throughput
+--------------
+
+Each of the eight instances in the SoC owns 16 of the 128 disparities and
+sees every pixel of both stereo pairs. A 2-MP frame is taken as 1920 x 1080.
+With 256-column stripes that overlap by 32 columns, a row needs 9 stripes
+(the ninth starts at column 8 x 224 = 1,792), which gives 2,304 beats per row.
+The demand per instance is then
+
+::
+
+   2,304 x 1,080 beats x 2 passes x 2 pairs x 60 fps = 0.597 Gbeat/s
+
+against 1.0 Gbeat/s at one beat per cycle. The remaining 40% covers the
+pass-1 drain at each frame end and pauses of the source.
+
+2 Pipeline
+==========
+
+2.1 Stages
+----------
+
+The datapath is one pipeline that advances in lockstep. Its stages are listed
+in the following table in data order.
+
+=========== ========================= ==========================================
+Stage       Unit                      Work
+=========== ========================= ==========================================
+I           ``in_port``               two-entry skid buffer, ``s_axis_tready``
+                                      from a flip-flop
+W1 to W3    ``weight_unit``,          previous guide row read at the column
+            ``guide_row``             address, d_h and d_v, table look-up. The
+                                      costs are delayed alongside
+H           ``lane_bank``             left-to-right lanes, one-cycle loop, 156
+            (left-to-right)           bits written to the reversal buffer
+row delay   ``rev_buffer``            row r written at column c while row r-1
+                                      is read at column 255-c
+R           ``lane_bank``             right-to-left lanes, one-cycle loop
+            (right-to-left)
+V1 to V3    ``col_state``,            state of row r-1 read, vertical lanes
+            ``vert_bank``             computed, state of row r written three
+                                      steps after its read
+X1, X2      ``winner``                minimum of 16, lowest index on ties
+O           ``out_port``              four-entry output FIFO, ``m_axis`` from
+                                      flip-flops
+=========== ========================= ==========================================
+
+In pass 2 the stages H, row delay and R are bypassed, and the vertical lanes
+take the input costs and k_v straight from W3. Every beat carries its
+metadata (valid, first row of stripe, last row of frame, TUSER) through the
+stages beside its data. The core sequencer counts columns, rows and stripes
+from the working copy of ``GEOMETRY`` and drives the memory addresses.
+
+2.2 Step enable
+---------------
+
+Every pipeline register, every memory access and the sequencer's counters
+move on one step enable. A step is taken in a cycle when a frame is running,
+an input beat is present in the skid buffer (or the frame end is being
+drained with bubble steps), and the output FIFO has room. Without a step
+nothing in the pipeline changes, so a pause at either port stops the whole
+datapath and no beat is lost or repeated.
+
+The step for cycle t+1 is decided in cycle t and registered. Each unit has its
+own copy of the step flip-flop, placed with the unit, and the copy drives the
+enables of that unit's clock gates. The copies carry a keep attribute, because
+synthesis merges equal registers and one flip-flop would then drive every
+gate across the die. The macro chip enables are registered from the same
+decision, so a macro is accessed only in a step.
+
+The decision counts the beat accepted at the input port in cycle t
+(``s_axis_tvalid`` and ``s_axis_tready``), because a two-entry skid buffer
+sustains only two beats in three without it. This puts ``s_axis_tvalid`` on
+the path to the step copies, with the 420 ps left after the port budget and
+the clock uncertainty. The decision does not count a pop at the output port
+in cycle t, which keeps ``m_axis_tready`` off that path. Section 2.3 sizes
+the output FIFO for it.
+
+2.3 Output FIFO depth
+---------------------
+
+The FIFO count includes the head register that drives ``m_axis_tdata``. A
+beat pushed by a step is written into a FIFO entry at the end of that cycle
+and is loaded into the head register at the next edge, since the head is
+loaded only from the FIFO entries. With ``m_axis_tready`` held at 1, the FIFO
+therefore holds two beats at the start of every cycle, the head beat and one
+beat in flight behind it.
+
+In cycle t the step of cycle t is already registered and will push a beat,
+and the step being decided for cycle t+1 may push another. Without the pop of
+cycle t the decision must find room for both, so step t+1 is asserted only
+while
+
+::
+
+   count(t) + step(t) + 1 <= depth
+
+In steady flow this is 2 + 1 + 1 = 4, so four entries sustain one beat per
+cycle. With three entries the same rule admits a step in three cycles of
+four.
+
+3 Recurrence
+============
+
+3.1 Lane operator
+-----------------
+
+Each lane computes s = x + floor((k * s_prev + 32) / 64) with 6-bit k and
+15-bit unsigned state, as defined in the interface specification, section
+Function. The input x is at most 511. With k = 63 the state converges to the
+fixed point s = 511 + (63 s + 32) / 64, which gives
+
+::
+
+   s_max = 64 x 511.5 = 32,736
+   63 x 32,736 + 32 = 2,062,400 < 2^21
+
+so the state never exceeds 32,736 and stays below 2^15, and the product with
+its rounding constant needs 21 bits. The hand-on of each bank follows in the
+table below.
+
+=============== ============= =============== ============= ==================
+Bank            Input x max   State max       Hand-on       Hand-on max
+=============== ============= =============== ============= ==================
+left-to-right   255 (pass 1)  16,352          s[13:5]       511
+right-to-left   511           32,736          s[14:6]       511
+vertical        511           32,736          s[14:6]       511
+=============== ============= =============== ============= ==================
+
+No hand-on wraps. The left-to-right bank relies on the 8-bit pass-1 costs.
+A 9-bit cost there would reach a state of 32,736 and a hand-on of 1,023,
+which wraps in 9 bits. The horizontal banks must therefore never see a pass-2
+frame, which is why ``PASS`` has no reset and changes only while the engine
+is idle (section 5.3).
+
+3.2 Weights
+-----------
+
+The weight unit forms d_h and d_v over three stages and looks k_h and k_v up
+in the working copy of the tables. The right-to-left lane at column c uses
+k_h of column c+1. The reversal buffer stores k_h with each column and is
+read from column 255 down, so that weight is read one step before it is used
+and is held in one register. The vertical bank takes k_v from the reversal
+buffer in pass 1 and from W3 in pass 2.
+
+k is decoded one stage ahead of the lanes, and the rounding constant and the
+term 64x are folded into the partial products, so the loop holds only the
+partial products, their reduction and one carry-propagate adder.
+
+4 Memories
+==========
+
+4.1 Macros
+----------
+
+The eight macros stand behind the wrapper ``sram_sp`` in ``rtl/mem/``, which
+registers read data at the macro pins. They are listed in the following
+table.
+
+=================== =================== ============ =========================
+Instance            Macro               Size (um)    Contents
+=================== =================== ============ =========================
+``u_guide0/1``      fakeram7_256x32     8.36 x 42    previous guide row, 24 of
+                                                     32 bits
+``u_rev_cost0/1``   fakeram_256x128     16.72 x 84   left-to-right results of
+                                                     costs 0 to 13, 126 of
+                                                     128 bits
+``u_rev_side0/1``   fakeram7_256x32     8.36 x 42    left-to-right results of
+                                                     costs 14 and 15, k_h and
+                                                     k_v, 30 of 32 bits
+``u_colstate0/1``   fakeram7_256x256    33.25 x 84   vertical state, 16 x 15
+                                                     = 240 of 256 bits
+=================== =================== ============ =========================
+
+Every macro is accessed at most once per step, and each wrapper asserts one
+access per cycle. The unused data bits are written as 0 and not read.
+
+4.2 Guide row and reversal buffer
+---------------------------------
+
+The guide row and the reversal buffer are ping-ponged by row. Row r is written
+into the macro of parity r[0], at the column address, while row r-1 is read
+from the other macro. For the guide row the read address is the same column.
+For the reversal buffer it is 255-c, and the read of row r-1 starts in the
+step after the last write of that row. In each step one macro of a pair is
+written and the other is read, so one register holds the write data of both.
+
+4.3 Column state
+----------------
+
+The two column-state macros are banked by column parity. Macro c[0] holds
+column c for rows of both parities at address {r[0], c[7:1]}. A step reads
+the state of row r-1 at one column and writes the state of row r at the
+column that was read three steps earlier. Three is odd and a row has an even
+number of columns, so the read and the write of a step always fall in
+different macros, also where one row ends and the next begins. The following
+table shows the boundary from row 4 to row 5 in pass 1, where the columns run
+from 255 down. The read for a pixel of row r fetches the state of row r-1.
+
+====== =============== ================ =============== ================
+Step   Read for        Macro, address   Write of        Macro, address
+====== =============== ================ =============== ================
+n      row 4, col 1    1, 128           row 4, col 4    0, 2
+n+1    row 4, col 0    0, 128           row 4, col 3    1, 1
+n+2    row 5, col 255  1, 127           row 4, col 2    0, 1
+n+3    row 5, col 254  0, 127           row 4, col 1    1, 0
+n+4    row 5, col 253  1, 126           row 4, col 0    0, 0
+n+5    row 5, col 252  0, 126           row 5, col 255  1, 255
+====== =============== ================ =============== ================
+
+In pass 2 the columns run upward and the write trails by three columns, with
+the same result. On the first row of a stripe the read is skipped and the
+lane takes s = x. Bubble steps at a frame end write nothing.
+
+4.4 Macro paths
+---------------
+
+Read data is registered at each macro's pins, and write data, address and
+enables come straight from flip-flops beside the pins. A macro path therefore
+holds only the macro's clock-to-output (218 ps) or its setup (50 ps) and a
+short wire. The macro timing comes from an abstract model with one typical
+view, so these figures are estimates, and sign-off derates such instances by
+10%. The fakeram inputs need 50 ps of hold at every corner, which can take up
+to five buffers on each of the 500 input nets. Room for them is allowed in
+the channels (section 6.3).
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The block has two clocks, listed in the following table. They are
+asynchronous to each other in functional mode.
+
+======= ========= ======== ============== ====================================
+Clock   Frequency Period   Uncertainty    Contents
+                           setup / hold
+======= ========= ======== ============== ====================================
+clk     1.0 GHz   1.000 ns 30 / 8 ps      datapath, sequencer, SRAMs, working
+                                          copy of the configuration
+hclk    400 MHz   2.500 ns 75 / 8 ps      AHB-Lite slave, registers, tables
+                                          and geometry as written
+======= ========= ======== ============== ====================================
+
+Clock gates are ``ICGx2_ASAP7_75t_L`` cells behind the wrapper
+``clock_gate``, whose test enable is ``scan_en``.
+
+5.2 Crossings
+-------------
+
+Three things cross between the domains, each by its own scheme:
+
+* ``ENABLE`` travels to the core as a four-phase request and acknowledge,
+  each bit through a two-flop synchronizer (``sync_bit``).
+* The frame report travels to the fabric as a four-phase handshake whose two
+  error flags are held stable while the request is high.
+* ``PASS``, ``GEOMETRY`` and both tables are copied into the core at a TUSER
+  beat. The fabric accepts writes to them only while the engine is idle, and
+  the core copies only while its acknowledge is high, so they are stable
+  whenever they are sampled.
+
+The SDC bounds every crossing path to 1.0 ns with the hold check removed.
+The bound keeps the copied configuration ahead of the request, which needs
+two core edges to arrive.
+
+5.3 Resets
+----------
+
+``rst_n`` is asynchronous and passes through the two-flop synchronizer
+``reset_sync``, whose output is the synchronous core reset. ``hresetn``
+follows the AHB convention. It is synchronous to ``hclk`` and is used
+directly, timed with the AHB budget, so the first transfer after its release
+is decoded. Both clocks keep running during their resets. What each reset
+does at the ports is given in the interface specification, section Resets
+and events.
+
+Control, valid and metadata flip-flops have a synchronous reset. Wide
+datapath registers have none. Clock gates and configuration writes follow
+three rules:
+
+* A clock gate whose registers have a reset includes the reset in its enable,
+  so those registers see an edge during reset.
+* The tables, the geometry and ``PASS`` have no reset. Their gates are
+  enabled by their write strobe alone, and the strobe is forced low while
+  ``hresetn`` is low, so a fabric reset keeps them.
+* ``PASS`` is written by a ``CTRL`` write only while the engine is idle, and
+  ``ENABLE`` by every ``CTRL`` write. ``ENABLE`` is cleared by a fabric reset.
+
+Putting the reset into the gates of the tables and the geometry would load
+``ahb_hwdata`` into them at every ``hclk`` edge of a fabric reset, which the
+second rule avoids.
+
+5.4 Modes
+---------
+
+The block has two modes. In ``func`` both clocks run at their own frequency
+and ``scan_en`` is 0. In ``shift`` both clock ports are driven from the
+tester at 100 MHz in phase, ``scan_en`` is 1 and every clock gate is open
+through its test enable. The 16 scan chains and their rules are given in the
+Diffa-CAE integration notes, section Scan. No chain ends on the first stage
+of a synchronizer.
+
+Capture uses the functional clocks and pulses one clock domain per pattern.
+Paths between the domains are timed in neither mode, so a capture that
+pulsed both clocks could take a new value across a crossing.
+
+6 Floorplan
+===========
+
+6.1 Area and outline
+--------------------
+
+The macro area is
+
+::
+
+   4 x 8.36 x 42 + 2 x 16.72 x 84 + 2 x 33.25 x 84
+     = 1,404 + 2,809 + 5,586 = 9,800 um2
+
+The first estimate for the standard cells is 52,000 cells in 8,500 um2, about
+6,500 of them flip-flops after scan. At 52% starting utilization with a 4:3
+outline this gives
+
+::
+
+   core area = (8,500 + 9,800) / 0.52 = 35,200 um2
+   width     = sqrt(35,200 x 4 / 3)  = 216.6 um
+   height    = width x 3 / 4          = 162.5 um
+
+The planned core is 216 x 162 um, which is 600 rows of 0.27 um and 4,000
+sites of 0.054 um. The outline is fixed at RTL freeze from the synthesized
+area by the same formula, rounded to whole rows and sites. The measured cell
+area is entered from the first synthesis run (section 8).
+
+6.2 Macro row
+-------------
+
+All eight macros stand in one row along the north core edge, because two
+84 um macros do not fit above each other in a 162 um core. Each macro has all
+its signal pins on one long side, on M4. The pin counts from the LEFs are
+given in the following table.
+
+================== ======= ======= ======= ========= =========== ==========
+Macro              rd_out  wd_in   addr_in ce, we,   Signal pins Pin pitch
+                                           clk
+================== ======= ======= ======= ========= =========== ==========
+fakeram7_256x32    32      32      8       3         75          528 nm
+fakeram_256x128    128     128     8       3         267         288 nm
+fakeram7_256x256   256     256     8       3         523         144 nm
+================== ======= ======= ======= ========= =========== ==========
+
+The macros obstruct M1 to M4 only, so M5 to M7 pass over them. Pairs face a
+channel with their pins. From west to east the row holds the following:
+
+* the guide pair, stacked, mirrored (MY) with its pins east
+* channel A
+* the reversal side pair, stacked, with its pins west
+* ``u_rev_cost0`` (MY), channel B, ``u_rev_cost1``
+* ``u_colstate0`` (MY), channel C, ``u_colstate1``
+
+Pinless sides face each other 1 um apart. The datapath flows west to east in
+the band below the row, with the input registers at the west edge, the output
+FIFO at the east edge and the ``hclk`` domain near the south centre.
+
+6.3 Channel widths
+------------------
+
+A channel holds the pin registers of the macros that face it and carries
+their nets south to the datapath. Along an 84 um macro edge there are 1,750
+M4 tracks (48 nm) and 1,312 M6 tracks (64 nm). The densest edge has 523 pins,
+one every third M4 track, so pin escape does not limit the width.
+
+The width follows from the vertical tracks that the nets leaving the channel
+need. M5 gives 1 / 0.048 = 20.8 tracks per um and M7, with one track in
+three reserved, 2 / 3 x 1 / 0.064 = 10.4 tracks per um. Half of these 31.2
+tracks per um are assumed to be free for the nets that leave the channel,
+and the rest is left to power straps, the pin registers' own wiring and nets
+that cross the row. This gives 15.6 nets per um of channel width.
+
+One write register serves both macros of a pair, and the read data of a pair
+is selected after the pin registers, inside the channel. The nets leaving
+each channel and the resulting widths are given in the following table, with
+2 um of halo on each side.
+
+========= ================================= ======= ======== ==========
+Channel   Nets leaving                      Nets    Routing  Width
+========= ================================= ======= ======== ==========
+A         guide 24 + 24 + 2 x 10,           148     9.5 um   14 um
+          side 30 + 30 + 2 x 10
+B         126 + 126 + 2 x 10                272     17.4 um  22 um
+C         240 + 240 + 2 x 10                500     32.0 um  36 um
+========= ================================= ======= ======== ==========
+
+The pin registers of channel C (480 read, 240 write and 20 address and
+enable flip-flops, 270 um2 as SDFHx1) and up to 1,300 hold buffers (95 um2 as
+BUFx2) need about 9 um of its width at 50% density over the 84 um length.
+They sit under the routing, so routing sets the width. The row is then
+
+::
+
+   116.66 um of macros + 72 um of channels + 2 um of gaps = 190.7 um
+
+which leaves 25 um at the east end of the row for output logic.
+
+6.4 Routing and power
+---------------------
+
+Signals use M1 to M7. One M7 track in three is reserved by a routing
+blockage over the whole block for the SoC's cost distribution, and no block
+metal may lie on a reserved track. The reserved tracks are tracks 0, 3, 6 and
+so on of the platform's M7 grid, at x = 0.016 + 0.192 n um from the block
+origin.
+
+The supply pins VDD and VSS are on M9. The grid uses the M1 and M2 rails, M5
+and M6 straps, and M8 and M9 straps, with no M7 straps, and M8 and M9 carry
+power only. The macros' M4 supply straps join the M5 straps that cross them.
+Each M8 strap lies over an M6 strap, and the stacks between them land on M7
+only inside the 96 nm between the spacing halos of two reserved wires,
+centred between them. Inside that window the M7 metal is drawn on the two
+free tracks at the 32 nm minimum width, because the M7 width table allows
+nothing between 32 and 160 nm and wider wires need 72 nm of spacing.
+
+Static IR drop is at most 3% per rail. The analysis uses 10 mW per
+fakeram7_256x256, 6 mW per fakeram_256x128 and 3 mW per fakeram7_256x32 at
+1 GHz (44 mW for the eight), which are estimates on abstract models, and the
+logic's activity from the testbench's workload run.
+
+7 Timing budgets
+================
+
+7.1 Horizontal loop
+-------------------
+
+Each of the 32 horizontal lanes closes register, multiply-add and register in
+one cycle, because the next pixel of the same disparity arrives in the next
+cycle. The loop starts and ends at the lane's own state register, so clock
+skew and clock-path variation cancel, and the budget is as follows. Flip-flop
+figures are SDFHx1 from the SS Liberty at 40 ps slews and about 6 fF of load.
+
+========================================= =========== ============
+Item                                      LVT (ps)    SLVT (ps)
+========================================= =========== ============
+Period                                    1,000       1,000
+Setup uncertainty                         -30         -30
+Setup                                     -30         -20
+Left for the data path with 5% OCV        940         950
+Data path without OCV (divided by 1.05)   895         905
+Clock-to-Q                                -95         -76
+Multiply-add budget                       800         829
+========================================= =========== ============
+
+A hand estimate from the same Liberty, for scan flip-flop, partial products,
+four adder levels, a 21-bit prefix adder and setup, with OCV and uncertainty,
+comes to about 835 ps in LVT and 665 ps in SLVT. Taken apart in the same way,
+its multiply-add is about 643 ps in LVT and 510 ps in SLVT, which leaves 157
+and 319 ps for wire and placement. The lane's registers, multiplier and adder
+are therefore kept local, and the horizontal lanes may use SLVT.
+
+The k input enters the same cycle from its copy register (section 7.2). The
+copy and its four lanes sit on one gated clock branch, so the skew between
+them stays small.
+
+7.2 Weight fanout
+-----------------
+
+Each k drives 16 lanes, about 60 loads and 42 fF, which would cost about
+1.1 ns from one flip-flop with its wire. Each bank therefore registers k in
+four copies, each serving four lanes with about 15 loads and 11 fF. From the
+Liberty, the clock-to-Q of SDFHx1 in LVT at SS rises from about 125 ps at
+11.5 fF to about 300 ps at 46 fF before any wire. The copies carry a keep
+attribute like the step copies.
+
+7.3 Vertical lanes
+------------------
+
+The vertical recurrence passes through the column-state macros, so it is not
+a one-cycle loop. V2 holds the read-data select, the route from channel C to
+the vertical bank and the multiply-add, which is the longest path outside the
+horizontal lanes.
+
+7.4 Threshold voltage
+---------------------
+
+SLVT is capped at 25% of cells, which is 13,000 of 52,000. The 32 horizontal
+lanes come to about 15% of cells (about 7,800), so a lane is about 240 cells.
+If V2 needs SLVT too, the 16 vertical lanes add about 7.5%, for 22.5% in all.
+The remaining cells use LVT, which has no cap.
+
+8 Measured at first synthesis
+=============================
+
+The figures of the first synthesis run at full size are recorded in the
+following table. They set ``LANES`` and, at RTL freeze, the outline.
+
+=============================== ============= ===============
+Figure                          Plan          Measured
+=============================== ============= ===============
+Cells, ``in_port``                            to be entered
+Cells, ``weight_unit``                        to be entered
+Cells, ``guide_row``                          to be entered
+Cells, ``lane_bank`` (two)                    to be entered
+Cells, ``rev_buffer``                         to be entered
+Cells, ``col_state``                          to be entered
+Cells, ``vert_bank``                          to be entered
+Cells, ``winner``                             to be entered
+Cells, ``out_port``                           to be entered
+Cells, sequencer and registers                to be entered
+``LANES`` chosen                16            to be entered
+Total cells                     52,000        to be entered
+Standard-cell area (um2)        8,500         to be entered
+=============================== ============= ===============
+
+After RTL freeze, an RTL change needs a reason from a report, a review or a
+failing test, and that reason is written in its commit.

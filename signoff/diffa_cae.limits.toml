@@ -1,0 +1,88 @@
+# Diffa-CAE block limits (specification)
+
+kind  = "block"
+kit   = "asap7"
+cells = 104000                       # ceiling: twice the planned 52,000
+
+[limits]
+ir_drop_pct = 3.0                    # static drop per rail
+
+[routing]
+top_layer = "M7"                     # M8 and M9 carry power only
+
+[power]
+macro_mw.fakeram7_256x256 = 10.0     # per macro at 1 GHz, abstract model estimate
+macro_mw.fakeram_256x128  = 6.0
+macro_mw.fakeram7_256x32  = 3.0
+
+# Clocks
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["func"]
+period_ns      = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = ["hclk"]
+modes          = ["func"]
+period_ns      = 2.5
+uncertainty_ns = [0.008, 0.075]
+
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = ["hclk"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.075]
+
+# Input stream
+[[timing.port]]
+name      = ["s_axis_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 20.0
+
+# Output stream
+[[timing.port]]
+name      = ["m_axis_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+# AHB-Lite, its reset and the interrupt
+[[timing.port]]
+name      = ["ahb_*", "irq", "hresetn"]
+modes     = ["func"]
+input_ns  = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10.0
+
+# Scan shift
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10.0
+
+# rst_n and scan ports in func
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10.0
+
+# Throughput
+[[goal]]
+figure = "bench_pixels_per_kcycle"   # accepted input beats per 1000 cycles within a frame
+min    = 1000

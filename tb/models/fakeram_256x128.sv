@@ -1,0 +1,29 @@
+// ============================================================================
+// fakeram_256x128.sv -- behavioural model of the fakeram_256x128 macro
+// ============================================================================
+
+// Written by tb/models/make_models.sh. Unlike the kit's model, a write
+// replaces the word. Read data is unknown after a cycle without access.
+module fakeram_256x128 (
+    input  logic           clk,
+    input  logic           ce_in,
+    input  logic           we_in,
+    input  logic [7:0]     addr_in,
+    input  logic [127:0] wd_in,
+    output logic [127:0] rd_out
+);
+
+    logic [127:0] words [256];
+
+    always_ff @(posedge clk) begin
+        if (ce_in && we_in) begin
+            words[addr_in] <= wd_in;
+        end
+        if (ce_in) begin
+            rd_out <= words[addr_in];
+        end else begin
+            rd_out <= 'x;
+        end
+    end
+
+endmodule

@@ -1,0 +1,24 @@
+// ============================================================================
+// icg_model.sv -- simulation model of the ASAP7 clock gate
+// ============================================================================
+
+// For the project's own simulations only. Sign-off builds its cell models
+// from the Liberty files.
+module ICGx2_ASAP7_75t_L (
+    input  logic CLK,
+    input  logic ENA,
+    input  logic SE,
+    output logic GCLK
+);
+
+    logic enable_latch;
+
+    always_latch begin
+        if (!CLK) begin
+            enable_latch = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latch;
+
+endmodule
