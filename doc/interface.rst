@@ -289,8 +289,9 @@ the first to the last beat of a frame.
 Writing ``ENABLE`` = 0 stops the engine at the next frame boundary. The frame
 in progress completes, with its drain and its report. The core then lowers
 its acknowledge, and ``STATUS.IDLE`` rises about four ``hclk`` cycles later.
-A frame whose TUSER beat the core accepts before it sees the request fall
-also completes.
+A frame whose TUSER beat enters the pipeline before the core sees the request
+fall also completes. A beat that waits in the skid buffer when the core sees
+the request low between frames is discarded.
 
 6.4 Stream errors
 -----------------
@@ -380,6 +381,8 @@ Back-pressure on m_axis_tready                the pipeline stops, no beat is los
 Core reset alone                              section 7.1
 Fabric reset alone                            section 7.2
 Frame ends during a fabric reset              reported after the reset
+Write 1 to clear INT_STATUS in the cycle      the report wins, the bit stays set
+  that a frame report sets the same bit
 Two AHB transfers back to back                each is decoded in its own address phase. A
                                               CTRL write in its data phase counts with its
                                               new value for the next transfer's idleness

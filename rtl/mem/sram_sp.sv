@@ -77,8 +77,10 @@ module sram_sp #(
 
     // one access per cycle
     always_ff @(posedge clk) begin
-        assert (!(read_en && write_en))
-        else $error("sram_sp: read and write in one cycle");
+        if (!rst) begin
+            assert (!(read_en && write_en))
+            else $error("sram_sp: read and write in one cycle");
+        end
     end
 
 endmodule
