@@ -1,0 +1,187 @@
+# ============================================================================
+# Makefile -- synthesis and place-and-route of diffa_cae
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -ec
+
+THREADS      ?= 8
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD        := build
+SYNTH_DIR    := $(BUILD)/synth
+PNR_DIR      := $(BUILD)/pnr
+LIB_DIR      := $(BUILD)/lib
+LOG_DIR      := $(PNR_DIR)/logs
+NETLIST      ?= $(SYNTH_DIR)/diffa_cae.v
+SDC          ?= constraints/func.sdc
+RTL          := $(shell find rtl -name '*.sv' 2>/dev/null | sort)
+
+OPENROAD     := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+export FLOW_HOME PLATFORM_DIR LIB_DIR PNR_DIR NETLIST SDC THREADS
+
+.PHONY: all synth libs floorplan scan tapcell pdn reserve place repair \
+        congestion image check-floorplan ci clean-pnr FORCE
+.DELETE_ON_ERROR:
+
+all: repair
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp holds the sha256 of a stage's inputs and settings and is
+# rewritten only when that changes, so a stage reruns on new content and
+# never on a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "THREADS=$(THREADS) SDC=$(SDC) NETLIST=$(NETLIST)"; } \
+	    | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one OpenROAD stage with its log and wall time
+define run_stage
+	@mkdir -p $(LOG_DIR)
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	$(OPENROAD) flow/$(2) 2>&1 | tee $(LOG_DIR)/$(1).log; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(LOG_DIR)/$(1).time
+endef
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_INPUTS := flow/synth.tcl $(RTL)
+
+$(SYNTH_DIR)/synth.sha256: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS))
+
+$(SYNTH_DIR)/diffa_cae.v: $(SYNTH_DIR)/synth.sha256
+	@mkdir -p $(SYNTH_DIR)
+	THREADS=$(THREADS) yosys -c flow/synth.tcl 2>&1 | tee $(SYNTH_DIR)/yosys.log
+
+synth: $(SYNTH_DIR)/diffa_cae.v
+
+# ============================================================================
+# Run-time Liberty
+# ============================================================================
+
+# OpenROAD gets unpacked copies of the slow and fast views
+LIB_SOURCES  := $(foreach vt,L SL,$(foreach corner,SS FF,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+                    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_$(corner)_nldm_*.lib*))))
+LIB_COPIES   := $(addprefix $(LIB_DIR)/,$(patsubst %.gz,%,$(notdir $(LIB_SOURCES))))
+
+$(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gzip -dc $< > $@
+
+$(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The macros have one typical view. Each corner gets a renamed copy, since
+# OpenSTA keeps one library of a name.
+MACROS       := fakeram7_256x32 fakeram_256x128 fakeram7_256x256
+MACRO_COPIES := $(foreach corner,SS FF,$(foreach macro,$(MACROS),$(LIB_DIR)/$(macro)_$(corner).lib))
+
+$(LIB_DIR)/%_SS.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	sed 's/^library *( *\([A-Za-z0-9_]*\) *)/library(\1_SS)/' $< > $@
+
+$(LIB_DIR)/%_FF.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	sed 's/^library *( *\([A-Za-z0-9_]*\) *)/library(\1_FF)/' $< > $@
+
+libs: $(LIB_COPIES) $(MACRO_COPIES)
+
+# ============================================================================
+# Place and route
+# ============================================================================
+
+FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/setup.tcl flow/floorplan.tcl $(LIB_COPIES) $(MACRO_COPIES)
+SCAN_INPUTS      := $(PNR_DIR)/floorplan.odb flow/setup.tcl flow/scan_swap.tcl
+TAPCELL_INPUTS   := $(PNR_DIR)/scan.odb flow/setup.tcl flow/tapcell.tcl
+PDN_INPUTS       := $(PNR_DIR)/tapcell.odb flow/setup.tcl flow/pdn.tcl
+RESERVE_INPUTS   := $(PNR_DIR)/pdn.odb flow/setup.tcl flow/m7_reserve.tcl
+PLACE_INPUTS     := $(PNR_DIR)/reserve.odb $(SDC) flow/setup.tcl flow/place.tcl
+REPAIR_INPUTS    := $(PNR_DIR)/place.odb $(SDC) flow/setup.tcl flow/repair.tcl
+
+$(PNR_DIR)/floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+$(PNR_DIR)/floorplan.odb: $(PNR_DIR)/floorplan.sha256
+	$(call run_stage,floorplan,floorplan.tcl)
+
+$(PNR_DIR)/scan.sha256: $(SCAN_INPUTS) FORCE
+	$(call stamp,$(SCAN_INPUTS))
+$(PNR_DIR)/scan.odb: $(PNR_DIR)/scan.sha256
+	$(call run_stage,scan,scan_swap.tcl)
+
+$(PNR_DIR)/tapcell.sha256: $(TAPCELL_INPUTS) FORCE
+	$(call stamp,$(TAPCELL_INPUTS))
+$(PNR_DIR)/tapcell.odb: $(PNR_DIR)/tapcell.sha256
+	$(call run_stage,tapcell,tapcell.tcl)
+
+$(PNR_DIR)/pdn.sha256: $(PDN_INPUTS) FORCE
+	$(call stamp,$(PDN_INPUTS))
+$(PNR_DIR)/pdn.odb: $(PNR_DIR)/pdn.sha256
+	$(call run_stage,pdn,pdn.tcl)
+
+$(PNR_DIR)/reserve.sha256: $(RESERVE_INPUTS) FORCE
+	$(call stamp,$(RESERVE_INPUTS))
+$(PNR_DIR)/reserve.odb: $(PNR_DIR)/reserve.sha256
+	$(call run_stage,reserve,m7_reserve.tcl)
+
+$(PNR_DIR)/place.sha256: $(PLACE_INPUTS) FORCE
+	$(call stamp,$(PLACE_INPUTS))
+$(PNR_DIR)/place.odb: $(PNR_DIR)/place.sha256
+	$(call run_stage,place,place.tcl)
+
+$(PNR_DIR)/repair.sha256: $(REPAIR_INPUTS) FORCE
+	$(call stamp,$(REPAIR_INPUTS))
+$(PNR_DIR)/repair.odb: $(PNR_DIR)/repair.sha256
+	$(call run_stage,repair,repair.tcl)
+
+floorplan: $(PNR_DIR)/floorplan.odb
+scan:      $(PNR_DIR)/scan.odb
+tapcell:   $(PNR_DIR)/tapcell.odb
+pdn:       $(PNR_DIR)/pdn.odb
+reserve:   $(PNR_DIR)/reserve.odb
+place:     $(PNR_DIR)/place.odb
+repair:    $(PNR_DIR)/repair.odb
+
+# ============================================================================
+# Reports and checks
+# ============================================================================
+
+congestion: $(PNR_DIR)/repair.odb
+	$(call run_stage,congestion,congestion.tcl)
+
+image: $(PNR_DIR)/repair.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl 2>&1 | tee $(LOG_DIR)/image.log
+
+# Placed design and the first floorplan against the floorplan and scan
+# targets. DESIGN may also name a DEF.
+DESIGN       ?= $(PNR_DIR)/place.odb
+FIRST_PLAN   ?= $(PNR_DIR)/floorplan.odb
+
+check-floorplan:
+	DESIGN=$(DESIGN) FIRST_PLAN=$(FIRST_PLAN) $(OPENROAD) flow/check_floorplan.tcl 2>&1 \
+	    | tee $(PNR_DIR)/check_floorplan.log
+
+# Flow through placement, then the floorplan check
+ci: place
+	$(MAKE) check-floorplan
+
+clean-pnr:
+	rm -rf $(PNR_DIR)
+
+FORCE:
+
+# ============================================================================
+# Later stages
+# ============================================================================
+
+-include flow/backend.mk

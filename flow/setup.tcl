@@ -1,0 +1,205 @@
+# ============================================================================
+# setup.tcl -- libraries, corners and checks shared by the stages
+# ============================================================================
+
+set platform      $::env(PLATFORM_DIR)
+set lib_dir       $::env(LIB_DIR)
+set pnr_dir       $::env(PNR_DIR)
+set vt_flavors    {L SL}
+set macro_masters {fakeram7_256x32 fakeram_256x128 fakeram7_256x256}
+
+set_thread_count $::env(THREADS)
+
+# ============================================================================
+# Liberty
+# ============================================================================
+
+# Standard cells go first, so that the SDC is read in their ps and fF.
+# The macros have one typical view, copied under a name for each corner.
+proc load_liberty {} {
+    global platform lib_dir vt_flavors macro_masters
+    source $platform/liberty_suppressions.tcl
+    define_corners ss ff
+    foreach corner {ss ff} {
+        set process [string toupper $corner]
+        foreach vt $vt_flavors {
+            foreach group {AO INVBUF OA SIMPLE SEQ} {
+                set files [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib]
+                if {[llength $files] != 1} {
+                    error "expected one $group ${vt}VT $process view in $lib_dir, found [llength $files]"
+                }
+                read_liberty -corner $corner [lindex $files 0]
+            }
+        }
+        foreach macro $macro_masters {
+            read_liberty -corner $corner $lib_dir/${macro}_$process.lib
+        }
+    }
+}
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+# A name in the SDC that matches nothing only warns in OpenSTA, so the
+# read is captured and any such warning stops the stage.
+proc load_constraints {} {
+    global platform
+    with_output_to_variable output { read_sdc $::env(SDC) }
+    set missing [lsearch -all -inline -regexp [split $output \n] {not found|matches nothing|no valid|ignored}]
+    if {$output ne ""} {
+        puts $output
+    }
+    if {[llength $missing] > 0} {
+        error "$::env(SDC) names objects that do not exist ([llength $missing] warnings)"
+    }
+
+    source $platform/setRC.tcl
+
+    # The platform's clock wire estimate is 51 ohm/um. The tree runs on M5
+    # at 19, so clock nets are estimated on M5.
+    set_wire_rc -clock -layer M5
+
+    # The platform leaves M8 and M9 without resistance, which stops drop
+    # analysis. Values from the extraction rules.
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+    # Scan flops, latches and clock gates are placed by the flow alone
+    foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DLL* DHL* DFF* ASYNC*} {
+        set_dont_use [get_lib_cells -quiet */$pattern]
+    }
+}
+
+proc check_constrained {} {
+    with_output_to_variable output {
+        check_setup -verbose -unconstrained_endpoints -no_clock
+    }
+    if {[string trim $output] ne ""} {
+        puts $output
+        error "unconstrained endpoints or unclocked registers"
+    }
+}
+
+# ============================================================================
+# Supply
+# ============================================================================
+
+proc connect_supply {} {
+    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+    global_connect
+
+    set loose 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                incr loose
+            }
+        }
+    }
+    if {$loose > 0} {
+        error "$loose supply pins are unconnected"
+    }
+}
+
+proc write_stage {name} {
+    global pnr_dir
+    write_db $pnr_dir/$name.odb.tmp
+    file rename -force $pnr_dir/$name.odb.tmp $pnr_dir/$name.odb
+}
+
+# ============================================================================
+# M7 reservation
+# ============================================================================
+
+# The SoC owns M7 tracks 0, 3, 6 and so on of the platform grid
+proc reserved_m7_tracks {block} {
+    set m7     [[$block getDataBase] getTech]
+    set m7     [$m7 findLayer M7]
+    set tracks [[$block findTrackGrid $m7] getGridX]
+    set reserved {}
+    for {set index 0} {$index < [llength $tracks]} {incr index 3} {
+        lappend reserved [lindex $tracks $index]
+    }
+    return $reserved
+}
+
+# M7 shapes of supply wires and vias, pins and cells that come within
+# spacing of a reserved track. Signal routes are not read here.
+proc m7_metal_on_tracks {block reserved} {
+    set tech    [[$block getDataBase] getTech]
+    set m7      [$tech findLayer M7]
+    set reach   [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
+    set shapes  {}
+
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia]} {
+                    set via [$sbox getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$sbox getBlockVia]
+                    }
+                    set x [lindex [$sbox getViaXY] 0]
+                    foreach box [$via getBoxes] {
+                        if {[$box getTechLayer] eq $m7} {
+                            lappend shapes [list [$net getName] via [expr {$x + [$box xMin]}] [expr {$x + [$box xMax]}]]
+                        }
+                    }
+                } elseif {[$sbox getTechLayer] eq $m7} {
+                    lappend shapes [list [$net getName] wire [$sbox xMin] [$sbox xMax]]
+                }
+            }
+        }
+    }
+
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box getTechLayer] eq $m7} {
+                    lappend shapes [list [$bterm getName] pin [$box xMin] [$box xMax]]
+                }
+            }
+        }
+    }
+
+    # A cell that draws on M7 counts with its whole width
+    set m7_masters {}
+    foreach lib [[$block getDataBase] getLibs] {
+        foreach master [$lib getMasters] {
+            set boxes [$master getObstructions]
+            foreach mterm [$master getMTerms] {
+                foreach mpin [$mterm getMPins] {
+                    lappend boxes {*}[$mpin getGeometry]
+                }
+            }
+            foreach box $boxes {
+                if {[$box getTechLayer] eq $m7} {
+                    dict set m7_masters [$master getName] 1
+                }
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[dict exists $m7_masters [[$inst getMaster] getName]]} {
+            set box [$inst getBBox]
+            lappend shapes [list [$inst getName] cell [$box xMin] [$box xMax]]
+        }
+    }
+
+    set clashes {}
+    set pitch [expr {[lindex $reserved 1] - [lindex $reserved 0]}]
+    set first [lindex $reserved 0]
+    foreach shape $shapes {
+        lassign $shape owner kind low high
+        set index [expr {max(0, int(floor(double($low - $reach - $first) / $pitch)) + 1)}]
+        set x [expr {$first + $index * $pitch}]
+        if {$index < [llength $reserved] && $x < $high + $reach} {
+            lappend clashes "$kind of $owner at x [expr {$low / 1000.0}] to [expr {$high / 1000.0}] um"
+        }
+    }
+    return $clashes
+}
