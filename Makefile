@@ -22,7 +22,8 @@ OPENROAD     := openroad -no_init -no_splash -threads $(THREADS) -exit
 export FLOW_HOME PLATFORM_DIR LIB_DIR PNR_DIR NETLIST SDC THREADS
 
 .PHONY: all synth libs floorplan scan tapcell pdn reserve place repair \
-        congestion image check-floorplan ci clean-pnr FORCE
+        congestion image check-floorplan ci clean-pnr FORCE \
+        model-test vectors function xcheck scan-sim early
 .DELETE_ON_ERROR:
 
 all: repair
@@ -54,7 +55,7 @@ endef
 # Synthesis
 # ============================================================================
 
-SYNTH_INPUTS := flow/synth.tcl $(RTL)
+SYNTH_INPUTS := flow/synth.tcl flow/synth_vt.tcl flow/synth_report.py constraints/func.sdc $(RTL)
 
 $(SYNTH_DIR)/synth.sha256: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS))
@@ -171,9 +172,37 @@ check-floorplan:
 	DESIGN=$(DESIGN) FIRST_PLAN=$(FIRST_PLAN) $(OPENROAD) flow/check_floorplan.tcl 2>&1 \
 	    | tee $(PNR_DIR)/check_floorplan.log
 
-# Flow through placement, then the floorplan check
-ci: place
-	$(MAKE) check-floorplan
+# ============================================================================
+# Verification
+# ============================================================================
+
+SIGNOFF      := signoff run signoff/diffa_cae.toml
+PYTEST       := PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider
+
+model-test:
+	$(PYTEST) model/test_model.py
+
+vectors:
+	PYTHONDONTWRITEBYTECODE=1 python3 model/gen_vectors.py
+
+function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
+
+xcheck: $(NETLIST)
+	python3 tests/xcheck/xcheck.py --netlist $(NETLIST)
+
+scan-sim: $(PNR_DIR)/repair.odb
+	python3 tests/scansim/scansim.py --db $(PNR_DIR)/repair.odb --chains $(PNR_DIR)/scan_chains.txt
+
+early: $(PNR_DIR)/repair.odb
+	$(SIGNOFF) --early $(PNR_DIR)/repair.odb --out $(BUILD)/signoff/early
+
+# Continuous integration: model, bench, coverage and mutants, the four-state
+# check, the flow through placement and repair, the floorplan check and the
+# early sign-off of the placed database
+ci: model-test function xcheck repair
+	$(MAKE) check-floorplan DESIGN=$(PNR_DIR)/repair.odb
+	$(MAKE) early
 
 clean-pnr:
 	rm -rf $(PNR_DIR)
