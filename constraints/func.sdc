@@ -84,14 +84,17 @@ set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Scan ports
-# The chains carry no data in this mode. A nominal half period keeps the
-# stitched chain ends constrained without an exception.
+# The chains carry no data in this mode and have no functional budget. A
+# bound of one period with the hold check cut keeps the stitched chain ends
+# constrained. The zero delays only give the timer a start and an end.
 set scan_in  [get_ports {scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]
-set_input_delay  {*}$outside -max 500 $scan_in
-set_input_delay  {*}$outside -min 0   $scan_in
-set_output_delay {*}$outside -max 500 $scan_out
-set_output_delay {*}$outside -min 0   $scan_out
+set_input_delay  {*}$outside 0 $scan_in
+set_output_delay {*}$outside 0 $scan_out
+set_max_delay -ignore_clock_latency 1000 -from $scan_in
+set_false_path -hold -from $scan_in
+set_max_delay -ignore_clock_latency 1000 -to $scan_out
+set_false_path -hold -to $scan_out
 
 # ============================================================================
 # Fabric clock
