@@ -57,17 +57,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=frames +case=pass1_frames",
-      "+test=frames +case=pass2_frames",
-      "+test=stall +case=pass1_frames +seed=1",
-      "+test=stall +case=pass2_frames +seed=2",
+      "+test=pass1",
+      "+test=pass2",
+      "+test=stall +seed=1",
+      "+test=workload",
       "+test=core_reset +seed=3",
       "+test=fabric_reset",
-      "+test=tuser_race +seed=4",
+      "+test=first_cycle +seed=7",
+      "+test=table_race +seed=4",
       "+test=pass_race +seed=5",
       "+test=errors",
       "+test=registers",
-      "+test=workload",
       "+test=short +seed=6"
     ]
   },

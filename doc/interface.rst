@@ -184,7 +184,8 @@ winner index is the lowest d that holds that minimum.
 
 ``m_axis_tuser`` is 1 on the first output beat of a frame and
 ``m_axis_tlast`` on the last beat of each output row. Both come from the
-engine's count, not from the input flags.
+engine's count, not from the input flags. ``m_axis_tdata``, ``m_axis_tlast``
+and ``m_axis_tuser`` are undefined while ``m_axis_tvalid`` is 0.
 
 5 Registers
 ===========
@@ -194,9 +195,10 @@ engine's count, not from the input flags.
 
 The registers are 32 bits wide at word addresses of ``ahb_haddr[11:2]``.
 Only word transfers are supported. A transfer with ``ahb_hsize`` other than
-2 is answered with an ERROR response and has no effect. Unused bits read as
-0. Addresses that are not listed read as 0 and ignore writes, with an OKAY
-response.
+2 is answered with an ERROR response and has no effect. ``ahb_haddr[1:0]``
+is ignored. Unused bits read as 0. Writes to the read-only registers and to
+addresses that are not listed have no effect and are answered with OKAY.
+Addresses that are not listed read as 0.
 
 A transfer is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``
 are 1 at a rising edge of ``hclk``. OKAY responses have no wait state.
@@ -234,9 +236,10 @@ Offset  Name         Access Reset    Fields
 
 ``STATUS.ACTIVE`` is the core's acknowledge as seen in the fabric domain: 1
 while the core is enabled or still in a frame. ``STATUS.IDLE`` is 1 when
-``ENABLE``, the enable request and ``ACTIVE`` are all 0. Both read as 0
-during the first two ``hclk`` cycles after a fabric reset, because the fabric's
-copy of the acknowledge resets to busy.
+``ENABLE``, the enable request and the fabric's copy of the acknowledge are
+all 0. That copy resets to busy and is sampled again over the first two
+``hclk`` cycles after a fabric reset. ``ACTIVE`` and ``IDLE`` both read as 0
+in those two cycles, and configuration writes are answered with ERROR.
 
 ``INT_STATUS`` bits are set by the frame-done report described in section
 7.3 and cleared by writing 1. ``irq`` is 1 while any bit of ``INT_STATUS`` AND
@@ -259,7 +262,8 @@ has been seen high. The core raises the acknowledge when it sees the request,
 and lowers it when it sees the request low and is between frames.
 
 While the core is enabled and between frames, ``s_axis_tready`` is 1 and
-beats without TUSER are accepted and discarded. The beat with TUSER starts a
+beats without TUSER are accepted and discarded. While the core is not
+enabled and between frames, ``s_axis_tready`` is 0. The beat with TUSER starts a
 frame. At that beat the core copies ``PASS``, ``GEOMETRY`` and both tables
 into its working copy, so every frame runs with one configuration.
 
@@ -312,9 +316,11 @@ TUSER that arrives during a frame does not start a new frame.
 7.1 Core reset
 --------------
 
-``rst_n`` is asynchronous and is synchronized to ``clk`` in two stages, so the
-core is in reset from the second ``clk`` edge after ``rst_n`` falls until
-the second edge after it rises. A core reset alone:
+``rst_n`` is asynchronous and is synchronized to ``clk`` in two stages. The
+core's registers take their reset at the third ``clk`` edge after ``rst_n``
+falls, and the first edge that updates them normally is the third after it
+rises. ``rst_n`` must be held low for at least three ``clk`` cycles. A core
+reset alone:
 
 * empties the pipeline and the output FIFO. The frame in progress is lost and
   is never reported.
@@ -344,8 +350,8 @@ and ``irq`` are 0, and transfers are ignored. A fabric reset alone:
   configuration copied at its TUSER beat, and the core then goes idle because
   the request is low.
 
-A frame that completes while ``hresetn`` is low, or within a few cycles of
-its fall, is reported after the reset ends.
+A frame that completes while ``hresetn`` is low, or within 12 ``hclk``
+cycles before its fall, is reported after the reset ends.
 
 7.3 Frame report
 ----------------

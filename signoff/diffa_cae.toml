@@ -2,13 +2,18 @@
 # diffa_cae.toml -- sign-off configuration of the block
 # ============================================================================
 
-include = "signoff/diffa_cae.limits.toml"
-design  = "design.json"
+include  = "signoff/diffa_cae.limits.toml"
+design   = "design.json"
+patience = 3
+
+[vars]
+final = "build/final"
+synth = "build/synth"
 
 [files]
-synth = "build/synth/diffa_cae.v"
-odb   = "build/final/diffa_cae.odb"
-gds   = "build/final/diffa_cae.gds"
+synth = "$synth/diffa_cae.v"
+odb   = "$final/diffa_cae.odb"
+gds   = "$final/diffa_cae.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

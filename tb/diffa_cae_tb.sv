@@ -78,10 +78,10 @@ module diffa_cae_tb;
     // Ports
     // ========================================================================
 
-    logic         clk;
-    logic         hclk;
-    logic         rst_n;
-    logic         hresetn;
+    logic         clk     = 1'b0;
+    logic         hclk    = 1'b0;
+    logic         rst_n   = 1'b0;
+    logic         hresetn = 1'b0;
     logic         s_axis_tvalid;
     logic         s_axis_tready;
     logic [167:0] s_axis_tdata;
@@ -204,7 +204,6 @@ module diffa_cae_tb;
     logic [31:0]         meta_words   [9];
     logic [43:0]         config_words [CONFIG_WORDS];
 
-    string     case_name;
     int        input_count;
     int        output_count;
     int        frame_count;
@@ -234,7 +233,6 @@ module diffa_cae_tb;
         bit    any_tuser;
 
         directory = {"tests/cases/", name, "/"};
-        case_name = name;
         for (int i = 0; i < MAX_BEATS; i++) begin
             in_beats[i]      = '0;
             out_beats[i]     = '0;
@@ -369,7 +367,6 @@ module diffa_cae_tb;
     longint      track_first_cycle;
     longint      track_last_cycle;
     realtime     track_start_time;
-    realtime     track_end_time;
     int          frames_started;
     bit          frame_in_progress;
     int          last_rate;
@@ -395,7 +392,6 @@ module diffa_cae_tb;
     bit          fabric_checks_on;
     bit          fabric_in_reset;
     realtime     fabric_release_time;
-    realtime     fabric_reset_time;
     bit          ahb_busy;
     bit          irq_must_previous;
     bit          irq_may_previous;
@@ -454,7 +450,6 @@ module diffa_cae_tb;
         track_first_cycle        = 0;
         track_last_cycle         = 0;
         track_start_time         = 0;
-        track_end_time           = 0;
         frames_started           = 0;
         frame_in_progress        = 0;
         last_rate                = 0;
@@ -476,7 +471,6 @@ module diffa_cae_tb;
         fabric_checks_on         = 0;
         fabric_in_reset          = 0;
         fabric_release_time      = -1000;
-        fabric_reset_time        = -1000;
         ahb_busy                 = 0;
         irq_must_previous        = 0;
         irq_may_previous         = 0;
@@ -634,7 +628,6 @@ module diffa_cae_tb;
         track_last_cycle = core_cycle;
         if (track_count == beats_per_frame) begin
             track_in_frame = 0;
-            track_end_time = $realtime;
             last_rate      = int'((longint'(beats_per_frame) * 1000)
                                   / (track_last_cycle - track_first_cycle + 1));
             open_report(track_frame);
@@ -734,13 +727,18 @@ module diffa_cae_tb;
 
     // Inputs change and outputs are sampled at the falling edge, half a
     // cycle away from every rising edge of the netlist's clock tree.
-    always @(negedge clk) begin
+    always @(negedge clk) begin : core_cycle_block
         bit                  reset_window;
         bit                  input_taken;
         bit                  ready_now;
         bit                  valid_now;
         logic [OUT_BITS-1:0] observed;
 
+        // A random start may give clk a falling edge at time 0, before any
+        // rising edge has reset the core.
+        if ($realtime == 0) begin
+            disable core_cycle_block;
+        end
         core_cycle++;
 
         // core reset edges
@@ -1337,8 +1335,11 @@ module diffa_cae_tb;
         hresetn = 0;
         bus_idle();
         hclk_edge();
+        fabric_reset_acted();
+    endtask
+
+    function automatic void fabric_reset_acted();
         fabric_in_reset     = 1;
-        fabric_reset_time   = $realtime;
         shadow_enable       = 0;
         enable_address_view = 0;
         shadow_int_enable   = 0;
@@ -1347,6 +1348,27 @@ module diffa_cae_tb;
         error_frames_low    = 0;
         idle_confirmed      = 0;
         busy_hold           = 0;
+    endfunction
+
+    // A reset that meets the first cycle of an ERROR response must still
+    // leave HREADYOUT high and HRESP low.
+    task automatic fabric_reset_in_error();
+        ahb_busy   = 1;
+        ahb_hsel   = 1;
+        ahb_htrans = 2'b10;
+        ahb_hwrite = 1;
+        ahb_haddr  = ADDR_INT_ENABLE;
+        ahb_hsize  = 3'd1;
+        hclk_edge();
+        bus_idle();
+        if (ahb_hreadyout || !ahb_hresp) begin
+            fail("AHB ERROR response missing for a halfword write");
+        end
+        hresetn = 0;
+        hclk_edge();
+        fabric_reset_acted();
+        ahb_busy = 0;
+        fabric_reset_end(2);
     endtask
 
     // Address phases offered during the reset must be ignored. The release
@@ -1439,6 +1461,7 @@ module diffa_cae_tb;
 
     task automatic power_up();
         fabric_in_reset = 1;
+        @(posedge hclk);
         hclk_edge();
         fabric_checks_on = 1;
         repeat (8) hclk_edge();
@@ -1603,8 +1626,10 @@ module diffa_cae_tb;
 
     // Frames back to back with rows and stripes back to back, optionally
     // under random back-pressure and source bubbles.
-    task automatic test_frames(bit stalls);
-        start_case(case_option == "" ? "pass1_frames" : case_option);
+    task automatic run_frames(string name, bit stalls);
+        int done_before;
+        start_case(name);
+        done_before = frames_low;
         if (stalls) begin
             set_traffic(READY_RANDOM, 12, 8);
         end else begin
@@ -1619,10 +1644,25 @@ module diffa_cae_tb;
         add_read(ADDR_CTRL);
         add_read(ADDR_STATUS);
         ahb_run();
-        check_counters(FRAME_DONE, frame_count, 0);
+        check_counters(FRAME_DONE, done_before + frame_count, 0);
         write_register(ADDR_INT_STATUS, 32'h7);
         expect_read(ADDR_INT_STATUS, 0);
         disable_engine();
+    endtask
+
+    task automatic test_pass1();
+        run_frames(case_option == "" ? "pass1_frames" : case_option, 0);
+        finish_run();
+    endtask
+
+    task automatic test_pass2();
+        run_frames(case_option == "" ? "pass2_frames" : case_option, 0);
+        finish_run();
+    endtask
+
+    task automatic test_stall();
+        run_frames("pass1_frames", 1);
+        run_frames("pass2_frames", 1);
         finish_run();
     endtask
 
@@ -1660,7 +1700,7 @@ module diffa_cae_tb;
         repeat (12) hclk_edge();
         core_reset(6 + random_below(6), frame_start[1], frame_end[1],
                    beats_per_frame, 2 * beats_per_frame, 1);
-        set_traffic(READY_ALWAYS, 0, 0);
+        set_traffic(READY_RANDOM, 5, 0);
         check_counters(FRAME_DONE, 1, 0);
 
         // reset in a pass-1 drain
@@ -1671,6 +1711,9 @@ module diffa_cae_tb;
         if (out_next >= out_limit) begin
             fail("bench: drain over before the core reset");
         end
+        set_traffic(READY_NEVER, 0, 0);
+        hclk_edge();
+        set_traffic(READY_RANDOM, 0, 0);
         core_reset(4, frame_start[0], frame_end[0], 0, beats_per_frame, 1);
         check_counters(FRAME_DONE, 2, 0);
 
@@ -1741,6 +1784,10 @@ module diffa_cae_tb;
                 low_cycles++;
             end
         end
+        repeat (4) hclk_edge();
+        send_frames(1, 1, 0, 0);
+        expect_closed = 1;
+        repeat (20) hclk_edge();
         fabric_reset_end(4);
         if (!result_error[0]) begin
             fail("GEOMETRY write in the first cycle after a fabric reset not refused");
@@ -1749,7 +1796,14 @@ module diffa_cae_tb;
             fail($sformatf("CTRL reads 0x%08x after a fabric reset", result_data[2]));
         end
         write_register(ADDR_INT_ENABLE, 32'h1);
-        check_counters(FRAME_DONE, 1, 0);
+        wait_reports();
+        wait_idle();
+        if (send_accepted != 0) begin
+            fail("TUSER beat accepted after a fabric reset cleared ENABLE");
+        end
+        expect_closed = 0;
+        write_register(ADDR_CTRL, {30'd0, case_pass, 1'b1});
+        check_counters(FRAME_DONE, 2, 0);
         finish_run();
     endtask
 
@@ -1792,12 +1846,11 @@ module diffa_cae_tb;
     endtask
 
     // Table writes and a fabric reset within 3 ns of TUSER beats.
-    task automatic test_tuser_race();
+    task automatic test_table_race();
         int        entry;
         bit [5:0]  old_value;
         realtime   edge_time;
         int        started;
-        bit [31:0] status;
 
         start_case(case_option == "" ? "short1" : case_option);
         set_traffic(READY_ALWAYS, 0, 0);
@@ -1883,6 +1936,55 @@ module diffa_cae_tb;
         finish_run();
     endtask
 
+    // Transfers in the first cycle after each fabric reset, and TUSER in the
+    // first cycle after a core reset.
+    task automatic test_first_cycle();
+        bit [5:0] old_value;
+
+        start_case(case_option == "" ? "short2" : case_option);
+        set_traffic(READY_ALWAYS, 0, 0);
+        old_value = case_table_v[9];
+        enable_engine();
+        send_frames(0, 0, 0, 0);
+        wait_sent(100 + random_below(200));
+
+        // write, then read back
+        add_write(ADDR_INT_ENABLE, 32'h6);
+        add_read(ADDR_INT_ENABLE);
+        add_read(ADDR_CTRL);
+        fabric_reset(2 + random_below(4));
+        if (result_error[0] || result_data[1] != 32'h6) begin
+            fail("write in the first cycle after a fabric reset lost");
+        end
+        check_counters(FRAME_DONE, 1, 0);
+
+        // read of a kept register
+        add_read(ADDR_GEOMETRY);
+        add_read(ADDR_CTRL);
+        fabric_reset(3);
+        if (result_data[0] != case_geometry) begin
+            fail($sformatf("GEOMETRY reads 0x%08x in the first cycle after a fabric reset",
+                           result_data[0]));
+        end
+
+        // configuration write refused until IDLE
+        add_write(ADDR_TABLE_V + 12'h024, {26'd0, ~old_value});
+        add_read(ADDR_TABLE_V + 12'h024);
+        fabric_reset(4);
+        if (!result_error[0]) begin
+            fail("table write in the first cycle after a fabric reset accepted");
+        end
+        wait_idle();
+        write_register(ADDR_INT_ENABLE, 32'h7);
+
+        // TUSER in the first cycle after a core reset
+        enable_engine();
+        wait_active();
+        core_reset(5, frame_start[1], frame_end[1], beats_per_frame, 2 * beats_per_frame, 1);
+        check_counters(FRAME_DONE, 1, 0);
+        finish_run();
+    endtask
+
     // Fabric reset during pass 2 with the next TUSER waiting.
     task automatic test_pass_race();
         realtime edge_time;
@@ -1901,11 +2003,12 @@ module diffa_cae_tb;
         started   = frames_started;
         edge_time = $realtime + HCLK_PERIOD / 2.0;
         offer_tuser_at(1, -0.8 + 0.1 * random_below(16));
+        add_read(ADDR_STATUS);
         add_read(ADDR_CTRL);
         add_read(ADDR_GEOMETRY);
         fabric_reset(4);
-        if (result_data[0] != 32'h2) begin
-            fail($sformatf("CTRL reads 0x%08x after a fabric reset in pass 2", result_data[0]));
+        if (result_data[1] != 32'h2) begin
+            fail($sformatf("CTRL reads 0x%08x after a fabric reset in pass 2", result_data[1]));
         end
         report_race("pass race", edge_time);
         write_register(ADDR_INT_ENABLE, 32'h7);
@@ -1965,13 +2068,20 @@ module diffa_cae_tb;
         if (junk_accepted != frame_start[0]) begin
             fail($sformatf("%0d junk beats accepted, expected %0d", junk_accepted, frame_start[0]));
         end
+
+        // counters and status cleared by a fabric reset
+        add_read(ADDR_FRAMES);
+        add_read(ADDR_INT_STATUS);
+        fabric_reset(3);
+        if (result_data[0] != 0 || result_data[1] != 0) begin
+            fail("FRAMES or INT_STATUS kept through a fabric reset");
+        end
         finish_run();
     endtask
 
     // Register map, access rules and CTRL behaviour.
     task automatic test_registers();
         bit [11:0] unlisted [12];
-        bit [31:0] status;
 
         load_case(case_option == "" ? "short1" : case_option);
         set_traffic(READY_ALWAYS, 0, 0);
@@ -2016,6 +2126,10 @@ module diffa_cae_tb;
         add_read(ADDR_INT_ENABLE);
         add_read(ADDR_CTRL);
         ahb_run();
+
+        // fabric reset during an ERROR response
+        fabric_reset_in_error();
+        wait_idle();
 
         // transfers not taken: another slave, BUSY, IDLE, and a wait state
         add_request(0, 2'b10, 1, ADDR_INT_ENABLE, 3'd2, 32'h7, 0);
@@ -2116,7 +2230,6 @@ module diffa_cae_tb;
         end
 
         // second frame
-        read_register(ADDR_STATUS, status);
         enable_engine();
         send_frames(1, 1, 0, 0);
         check_counters(FRAME_DONE, 2, 0);
@@ -2153,7 +2266,7 @@ module diffa_cae_tb;
     initial begin
         initialize_bench();
         if (!$value$plusargs("test=%s", test_name)) begin
-            test_name = "frames";
+            test_name = "pass1";
         end
         if (!$value$plusargs("case=%s", case_option)) begin
             case_option = "";
@@ -2189,12 +2302,14 @@ module diffa_cae_tb;
 
         power_up();
         case (test_name)
-            "frames":       test_frames(0);
-            "stall":        test_frames(1);
+            "pass1":        test_pass1();
+            "pass2":        test_pass2();
+            "stall":        test_stall();
             "workload":     test_workload();
             "core_reset":   test_core_reset();
             "fabric_reset": test_fabric_reset();
-            "tuser_race":   test_tuser_race();
+            "first_cycle":  test_first_cycle();
+            "table_race":   test_table_race();
             "pass_race":    test_pass_race();
             "errors":       test_errors();
             "registers":    test_registers();
