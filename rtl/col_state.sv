@@ -32,18 +32,18 @@ module col_state #(
     logic [7:0]   write_address_next;
 
     // beat stages: 0 reads, 3 writes
-    logic         valid  [4];
-    logic         odd    [4];
-    logic [7:0]   write_address [4];
+    logic [3:0]        valid;
+    logic [3:0]        odd;
+    logic [3:0][7:0]   write_address;
     logic         first;
     logic         user;
     logic         last;
     logic         finish;
 
-    logic [7:0]   address   [2];
+    logic [1:0][7:0]   address;
     logic [1:0]   read_en;
     logic [1:0]   write_en;
-    logic [255:0] read_data [2];
+    logic [1:0][255:0] read_data;
 
     clock_gate u_gate (
         .clk         (clk),

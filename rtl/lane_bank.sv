@@ -23,11 +23,11 @@ module lane_bank #(
     logic [2:0] decoded_two;
     logic [2:0] decoded_negative;
 
-    (* keep *) logic       copy_first    [COPIES];
-    (* keep *) logic [2:0] copy_one      [COPIES];
-    (* keep *) logic [2:0] copy_two      [COPIES];
-    (* keep *) logic [2:0] copy_negative [COPIES];
-    (* keep *) logic       copy_top      [COPIES];
+    (* keep *) logic [COPIES-1:0]      copy_first;
+    (* keep *) logic [COPIES-1:0][2:0] copy_one;
+    (* keep *) logic [COPIES-1:0][2:0] copy_two;
+    (* keep *) logic [COPIES-1:0][2:0] copy_negative;
+    (* keep *) logic [COPIES-1:0]      copy_top;
 
     clock_gate u_gate (
         .clk         (clk),
