@@ -19,7 +19,7 @@ RTL          := $(shell find rtl -name '*.sv' 2>/dev/null | sort)
 
 OPENROAD     := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-export FLOW_HOME PLATFORM_DIR LIB_DIR PNR_DIR NETLIST SDC THREADS
+export FLOW_HOME PLATFORM_DIR LIB_DIR SYNTH_DIR PNR_DIR NETLIST SDC THREADS
 
 .PHONY: all synth libs floorplan scan tapcell pdn reserve place repair \
         congestion image check-floorplan ci clean-pnr FORCE \

@@ -118,4 +118,7 @@ The following points were worked through and needed no change:
 * An instance needs about 0.60 Gpixel/s against the 1.0 Gpixel/s it
   delivers.
 * Twelve lanes fit the planned memories.
-* The horizontal lanes in SLVT stay within the 25% cap.
+* The horizontal lanes in SLVT would stay within the 25% cap at the
+  planned lane size. The first synthesis found lanes of about 410 cells
+  rather than 250, which would put 35% of the cells in SLVT, so SLVT is
+  assigned by slack instead (run 01 of the run records).

@@ -164,6 +164,11 @@ set x_cost1      [snap_up [expr {$x_cost0 + $cost_width + $channel_b}] $site_wid
 set x_state0     [snap_up [expr {$x_cost1 + $cost_width}] $site_width]
 set x_state1     [snap_down [expr {$core_ux - $state_width}] $site_width]
 set y_upper      [expr {$macro_top - $small_height}]
+
+# The stacked pairs keep a gap of twelve M4 pitches. Abutted, the lower
+# macro's top obstruction and the upper macro's lowest pin break M4 spacing.
+set stack_gap    [expr {12 * $pin_pitch}]
+set y_lower      [expr {$y_upper - $small_height - $stack_gap}]
 set channel_c    [expr {$x_state1 - $x_state0 - $state_width}]
 
 puts [format "Channel A         %10.3f um for %d pins" [expr {$x_side - $x_guide - $small_width}] $pins_a]
@@ -171,9 +176,9 @@ puts [format "Channel B         %10.3f um for %d pins" [expr {$x_cost1 - $x_cost
 puts [format "Channel C         %10.3f um for %d pins" $channel_c $pins_c]
 
 place_macro -macro_name [$ram(guide0) getName]    -location [list $x_guide $y_upper]      -orientation MY
-place_macro -macro_name [$ram(guide1) getName]    -location [list $x_guide $macro_bottom] -orientation MY
+place_macro -macro_name [$ram(guide1) getName]    -location [list $x_guide $y_lower]      -orientation MY
 place_macro -macro_name [$ram(rev_side0) getName] -location [list $x_side $y_upper]       -orientation R0
-place_macro -macro_name [$ram(rev_side1) getName] -location [list $x_side $macro_bottom]  -orientation R0
+place_macro -macro_name [$ram(rev_side1) getName] -location [list $x_side $y_lower]       -orientation R0
 place_macro -macro_name [$ram(rev_cost0) getName] -location [list $x_cost0 $macro_bottom] -orientation MY
 place_macro -macro_name [$ram(rev_cost1) getName] -location [list $x_cost1 $macro_bottom] -orientation R0
 place_macro -macro_name [$ram(colstate0) getName] -location [list $x_state0 $macro_bottom] -orientation MY

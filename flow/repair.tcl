@@ -29,6 +29,7 @@ puts [format "Placed worst setup slack %.1f ps, TNS %.1f ps at ss" \
 # nets alone. The case is lifted during design repair so that the enable
 # of 6,500 scan flops gets its buffer tree.
 unset_case_analysis [get_ports scan_en]
+buffer_ports
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 

@@ -1,0 +1,73 @@
+# ============================================================================
+# backend.mk -- clock trees, routing and the final views
+# ============================================================================
+
+FINAL_DIR    := $(BUILD)/final
+KLAYOUT      ?= klayout
+
+export FINAL_DIR
+
+.PHONY: cts groute droute finish gds
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+CTS_INPUTS        := $(PNR_DIR)/repair.odb $(SDC) flow/setup.tcl flow/cts.tcl
+CTS_REPAIR_INPUTS := $(PNR_DIR)/cts.odb $(SDC) flow/setup.tcl flow/cts_repair.tcl
+
+$(PNR_DIR)/cts.sha256: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS))
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.sha256
+	$(call run_stage,cts,cts.tcl)
+
+$(PNR_DIR)/cts_repair.sha256: $(CTS_REPAIR_INPUTS) FORCE
+	$(call stamp,$(CTS_REPAIR_INPUTS))
+$(PNR_DIR)/cts_repair.odb: $(PNR_DIR)/cts_repair.sha256
+	$(call run_stage,cts_repair,cts_repair.tcl)
+
+cts: $(PNR_DIR)/cts_repair.odb
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+GROUTE_INPUTS     := $(PNR_DIR)/cts_repair.odb $(SDC) flow/setup.tcl flow/groute.tcl
+DROUTE_INPUTS     := $(PNR_DIR)/groute.odb $(SDC) flow/setup.tcl flow/droute.tcl
+
+$(PNR_DIR)/groute.sha256: $(GROUTE_INPUTS) FORCE
+	$(call stamp,$(GROUTE_INPUTS))
+$(PNR_DIR)/groute.odb: $(PNR_DIR)/groute.sha256
+	$(call run_stage,groute,groute.tcl)
+
+$(PNR_DIR)/droute.sha256: $(DROUTE_INPUTS) FORCE
+	$(call stamp,$(DROUTE_INPUTS))
+$(PNR_DIR)/droute.odb: $(PNR_DIR)/droute.sha256
+	$(call run_stage,droute,droute.tcl)
+
+groute: $(PNR_DIR)/groute.odb
+droute: $(PNR_DIR)/droute.odb
+
+# ============================================================================
+# Final views
+# ============================================================================
+
+FINISH_INPUTS     := $(PNR_DIR)/droute.odb $(SDC) flow/setup.tcl flow/finish.tcl
+GDS_INPUTS        := $(FINAL_DIR)/diffa_cae.def flow/gds.py
+
+# The database, DEF, netlist and SPEF come from one run
+$(FINAL_DIR)/finish.sha256: $(FINISH_INPUTS) FORCE
+	$(call stamp,$(FINISH_INPUTS))
+$(FINAL_DIR)/diffa_cae.odb: $(FINAL_DIR)/finish.sha256
+	$(call run_stage,finish,finish.tcl)
+$(FINAL_DIR)/diffa_cae.def $(FINAL_DIR)/diffa_cae.v $(FINAL_DIR)/diffa_cae.spef: $(FINAL_DIR)/diffa_cae.odb
+
+$(FINAL_DIR)/gds.sha256: $(GDS_INPUTS) FORCE
+	$(call stamp,$(GDS_INPUTS))
+$(FINAL_DIR)/diffa_cae.gds: $(FINAL_DIR)/gds.sha256
+	@mkdir -p $(LOG_DIR)
+	$(KLAYOUT) -zz -rd def_file=$(FINAL_DIR)/diffa_cae.def -rd gds_file=$@ \
+	    -r flow/gds.py 2>&1 | tee $(LOG_DIR)/gds.log
+
+finish: $(FINAL_DIR)/diffa_cae.odb
+gds:    $(FINAL_DIR)/diffa_cae.gds

@@ -1,0 +1,59 @@
+# ============================================================================
+# cts_repair.tcl -- setup and hold repair on the built trees
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $pnr_dir/cts.odb
+load_liberty
+
+# With the tree built, the SDC propagates the clocks and counts the port
+# budgets from the register nearest the mean arrival at each corner
+set ::clock_tree_built 1
+load_constraints
+
+estimate_parasitics -placement
+
+# ============================================================================
+# Repair at ss and ff
+# ============================================================================
+
+set setup_margin 10
+set hold_margin  25
+
+# Long nets that the placement estimate underrated, such as a BUFx24
+# driving 122 loads at 0.44 ns of slew in the first routed run
+repair_design -slew_margin 20 -cap_margin 10
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+# The platform bars the HB delay cells along with the other xp cells.
+# Hold repair gets them back, since with plain buffers it stopped at
+# 8,400 buffers (RSZ-0060) and with them needed under a hundred.
+unset_dont_use [get_lib_cells */HB*]
+
+# Shift mode times the hold of rst_n against the tester's edge, which func
+# cuts as an asynchronous input. The flow times func alone, so the cut is
+# lifted here to let hold repair delay that input too.
+reset_path -hold -from [get_ports rst_n]
+repair_timing -hold  -hold_margin  $hold_margin -verbose
+
+# ============================================================================
+# Legalization and reports
+# ============================================================================
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_clock_skew -setup
+report_clock_skew -hold
+foreach corner {ss ff} {
+    puts [format "Setup %s  WNS %8.1f ps  TNS %10.1f ps" $corner \
+        [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max]]
+    puts [format "Hold  %s  WNS %8.1f ps  TNS %10.1f ps" $corner \
+        [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+}
+
+write_stage cts_repair
