@@ -26,6 +26,7 @@ set hold_margin  25
 repair_design -slew_margin 20 -cap_margin 10
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+
 # The platform bars the HB delay cells along with the other xp cells.
 # Hold repair gets them back, since with plain buffers it stopped at
 # 8,400 buffers (RSZ-0060) and with them needed under a hundred.
@@ -34,7 +35,7 @@ unset_dont_use [get_lib_cells */HB*]
 # Shift mode times the hold of rst_n against the tester's edge, which func
 # cuts as an asynchronous input. The flow times func alone, so the cut is
 # lifted here to let hold repair delay that input too.
-reset_path -hold -from [get_ports rst_n]
+set_multicycle_path -hold -reset_path -from [get_ports rst_n] 0
 repair_timing -hold  -hold_margin  $hold_margin -verbose
 
 # ============================================================================

@@ -16,7 +16,7 @@ macros = ("fakeram7_256x32", "fakeram_256x128", "fakeram7_256x256")
 # ============================================================================
 
 # The platform's .lyt names its LEF relative to the folder of the DEF,
-# which drops every via when the DEF lies elsewhere. The LEF are given
+# which drops every via when the DEF lies elsewhere. The LEF files are given
 # here by absolute path, and the layer map stays the .lyt's.
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
