@@ -23,7 +23,7 @@ export FLOW_HOME PLATFORM_DIR LIB_DIR SYNTH_DIR PNR_DIR NETLIST SDC THREADS
 
 .PHONY: all synth libs floorplan scan tapcell pdn reserve place repair \
         congestion image check-floorplan ci clean-pnr FORCE \
-        model-test vectors function xcheck scan-sim early
+        model-test vectors function xcheck scan-sim early signoff
 .DELETE_ON_ERROR:
 
 all: repair
@@ -196,6 +196,18 @@ scan-sim: $(PNR_DIR)/repair.odb
 
 early: $(PNR_DIR)/repair.odb
 	$(SIGNOFF) --early $(PNR_DIR)/repair.odb --out $(BUILD)/signoff/early
+
+# Sign-off: the whole flow to GDS, every check of signoff in both modes and
+# at every corner, and the project's own checks of what signoff does not
+# measure. Every part runs, and the target fails if any part failed.
+signoff: gds
+	@status=0; \
+	$(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) check-floorplan DESIGN=$(FINAL_DIR)/diffa_cae.odb || status=1; \
+	python3 tests/scansim/scansim.py --db $(FINAL_DIR)/diffa_cae.odb \
+	    --chains $(PNR_DIR)/scan_chains.txt || status=1; \
+	python3 tests/xcheck/xcheck.py --netlist $(NETLIST) || status=1; \
+	exit $$status
 
 # Continuous integration: model, bench, coverage and mutants, the four-state
 # check, the flow through placement and repair, the floorplan check and the

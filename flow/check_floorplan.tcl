@@ -475,6 +475,31 @@ verdict m7_clear [expr {[llength $clashes] == 0}] \
     "[llength $clashes] M7 shapes within spacing of a reserved track [lrange $clashes 0 1]"
 
 # ============================================================================
+# Threshold voltage mix
+# ============================================================================
+
+# Logic cells only: taps, fill, decap and macros are left out of the count
+set slvt_limit 25.0
+set logic_cells 0
+set slvt_cells  0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+        continue
+    }
+    if {[string match {*FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]} {
+        continue
+    }
+    incr logic_cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt_cells
+    }
+}
+set slvt_pct [expr {$logic_cells > 0 ? 100.0 * $slvt_cells / $logic_cells : 100.0}]
+verdict slvt_share [expr {$logic_cells > 0 && $slvt_pct <= $slvt_limit}] \
+    [format "%.1f%% of %d cells, at most %.0f%%" $slvt_pct $logic_cells $slvt_limit]
+
+# ============================================================================
 # Verdict
 # ============================================================================
 
