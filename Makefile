@@ -23,7 +23,7 @@ export FLOW_HOME PLATFORM_DIR LIB_DIR SYNTH_DIR PNR_DIR NETLIST SDC THREADS
 
 .PHONY: all synth libs floorplan scan tapcell pdn reserve place repair \
         congestion image check-floorplan ci clean-pnr FORCE \
-        model-test vectors function xcheck scan-sim early signoff
+        model-test vectors function xcheck scan-sim early signoff picture
 .DELETE_ON_ERROR:
 
 all: repair
@@ -161,7 +161,17 @@ congestion: $(PNR_DIR)/repair.odb
 	$(call run_stage,congestion,congestion.tcl)
 
 image: $(PNR_DIR)/repair.odb
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl 2>&1 | tee $(LOG_DIR)/image.log
+	IMAGE_DB=$< IMAGE_PNG=$(PNR_DIR)/reports/placed.png \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl 2>&1 | tee $(LOG_DIR)/image.log
+
+# The README's picture of the routed block, written here and committed.
+# It reads the final database as it stands and builds nothing.
+picture:
+	@test -f $(FINAL_DIR)/diffa_cae.odb || { echo "no $(FINAL_DIR)/diffa_cae.odb"; exit 1; }
+	@mkdir -p $(PNR_DIR)/reports $(LOG_DIR)
+	IMAGE_DB=$(FINAL_DIR)/diffa_cae.odb IMAGE_PNG=$(PNR_DIR)/reports/routed.png \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl 2>&1 | tee $(LOG_DIR)/picture.log
+	convert $(PNR_DIR)/reports/routed.png -resize 640x -colors 64 doc/layout.png
 
 # Placed design and the first floorplan against the floorplan and scan
 # targets. DESIGN may also name a DEF.

@@ -519,26 +519,56 @@ The remaining cells use LVT, which has no cap.
 8 Measured at first synthesis
 =============================
 
-The figures of the first synthesis run at full size are recorded in the
-following table. They set ``LANES`` and, at RTL freeze, the outline.
+The figures of the first synthesis at full size (run 01 of the run records,
+hierarchical pass at LVT and SS) are recorded in the following table. They
+set ``LANES`` and, at RTL freeze, the outline.
 
 =============================== ============= ===============
 Figure                          Plan          Measured
 =============================== ============= ===============
-Cells, ``in_port``                            to be entered
-Cells, ``weight_unit``                        to be entered
-Cells, ``guide_row``                          to be entered
-Cells, ``lane_bank`` (two)                    to be entered
-Cells, ``rev_buffer``                         to be entered
-Cells, ``col_state``                          to be entered
-Cells, ``vert_bank``                          to be entered
-Cells, ``winner``                             to be entered
-Cells, ``out_port``                           to be entered
-Cells, sequencer and registers                to be entered
-``LANES`` chosen                16            to be entered
-Total cells                     52,000        to be entered
-Standard-cell area (um2)        8,500         to be entered
+Cells, ``in_port``                            919
+Cells, ``weight_unit``                        3,795
+Cells, ``guide_row``                          400
+Cells, ``lane_bank`` (two)                    7,511 each
+Cells, ``rev_buffer``                         1,963
+Cells, ``col_state``                          2,843
+Cells, ``vert_bank``                          7,582
+Cells, ``winner``                             1,312
+Cells, ``out_port``                           1,536
+Cells, ``seq``, ``crossing``                  1,868
+Cells, ``ahb_regs``                           3,108
+``LANES`` chosen                16            16
+Total cells (hierarchical)      52,000        40,384
+Total cells (flat netlist)                    37,855
+Flip-flops (flat netlist)       6,500         6,528
+Standard-cell area (um2)        8,500         5,296
+SLVT share (flat netlist)       15%           13.8%
 =============================== ============= ===============
 
-After RTL freeze, an RTL change needs a reason from a report, a review or a
-failing test, and that reason is written in its commit.
+``LANES`` stays at 16, the largest count that the architecture allows,
+because the design stays below the planned 52,000 cells at that count. A
+lane came out at about 410 cells rather than 240, so SLVT is assigned by
+slack (paths with less than 300 ps at SS) with a limit of 20% of cells,
+instead of by module.
+
+9 RTL freeze and outline
+========================
+
+The RTL is frozen at commit 787dd04. After freeze, an RTL change needs a
+reason from a report, a review or a failing test, and that reason is written
+in its commit.
+
+The outline that 52% utilization gives at that commit is fixed in
+``flow/floorplan.tcl`` and listed in the following table. The first
+floorplan of the frozen netlist (5,299 um2 of cells and 9,799 um2 of macros)
+has a utilization of 51.9%.
+
+=================== =============== =============== ==============
+Outline             Width (um)      Height (um)     Area (um2)
+=================== =============== =============== ==============
+Die                 201.960         151.470         30,591
+Core                197.640         147.150         29,083
+=================== =============== =============== ==============
+
+The die is 4:3 and the core sits 2.16 um inside it on every side. Its height
+is 561 rows of 0.27 um.

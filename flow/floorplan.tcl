@@ -61,6 +61,15 @@ set die_height  [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
 # A height in steps of three rows keeps the width on the 1 nm grid
 set die_height  [expr {round($die_height / (3 * $row_height)) * 3 * $row_height}]
+
+# The outline is fixed at RTL freeze, where 52% of the core gave 561 rows.
+# A later netlist keeps it, and the computed height is only reported.
+set frozen_height [expr {561 * $row_height}]
+if {abs($die_height - $frozen_height) > 0.001} {
+    puts [format "Note: 52%% would give a die height of %.3f um, the frozen outline keeps %.3f um" \
+        $die_height $frozen_height]
+}
+set die_height  $frozen_height
 set die_width   [expr {$die_height * $aspect}]
 set core_height [expr {$die_height - 2 * $margin}]
 set core_width  [snap_down [expr {$die_width - 2 * $margin}] $site_width]

@@ -1,10 +1,10 @@
 # ============================================================================
-# image.tcl -- picture of the repaired placement
+# image.tcl -- picture of a placed or routed database
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
 
-read_db $pnr_dir/repair.odb
+read_db $::env(IMAGE_DB)
 
 set report_dir $pnr_dir/reports
 file mkdir $report_dir
@@ -17,4 +17,4 @@ foreach net_name {VDD VSS} {
         odb::dbSWire_destroy $swire
     }
 }
-save_image -width 1600 $report_dir/placed.png
+save_image -width 1600 $::env(IMAGE_PNG)
