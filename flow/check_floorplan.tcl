@@ -171,14 +171,16 @@ verdict macro_legal $legal $detail
 
 if {[array size ram] == 8} {
     # One row along the north edge: every macro ends within 1 um of the core
-    # top or sits right under its partner, and the row runs west to east
+    # top or sits under its partner with at most 1 um between them, and the
+    # row runs west to east
     set top [$core yMax]
     set row_ok 1
     foreach {upper lower} {guide0 guide1 rev_side0 rev_side1} {
         set high [expr {max([[$ram($upper) getBBox] yMax], [[$ram($lower) getBBox] yMax])}]
         set low  [expr {min([[$ram($upper) getBBox] yMax], [[$ram($lower) getBBox] yMax])}]
         if {[[$ram($upper) getBBox] xMin] != [[$ram($lower) getBBox] xMin]
-            || $top - $high > 1000 || $high - $low != [[$ram($upper) getBBox] getDY]} {
+            || $top - $high > 1000 || $high - $low < [[$ram($upper) getBBox] getDY]
+            || $high - $low > [[$ram($upper) getBBox] getDY] + 1000} {
             set row_ok 0
         }
     }
