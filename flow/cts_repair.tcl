@@ -32,10 +32,12 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 # 8,400 buffers (RSZ-0060) and with them needed under a hundred.
 unset_dont_use [get_lib_cells */HB*]
 
-# Shift mode times the hold of rst_n against the tester's edge, which func
-# cuts as an asynchronous input. The flow times func alone, so the cut is
-# lifted here to let hold repair delay that input too.
+# Shift mode times the hold of rst_n and the scan ports against the
+# tester's edge, which func cuts. The flow times func alone, so the cuts are
+# lifted here to let hold repair delay those paths too.
 set_multicycle_path -hold -reset_path -from [get_ports rst_n] 0
+set_multicycle_path -hold -reset_path -from [get_ports {scan_in[*]}] 0
+set_multicycle_path -hold -reset_path -to [get_ports {scan_out[*]}] 0
 repair_timing -hold  -hold_margin  $hold_margin -verbose
 
 # ============================================================================

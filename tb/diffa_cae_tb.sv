@@ -53,7 +53,8 @@ module diffa_cae_tb;
     typedef enum int {
         READY_ALWAYS,
         READY_RANDOM,
-        READY_NEVER
+        READY_NEVER,
+        READY_SPARSE
     } ready_mode_t;
 
     typedef struct {
@@ -698,6 +699,7 @@ module diffa_cae_tb;
         case (ready_mode)
             READY_ALWAYS: return 1;
             READY_NEVER:  return 0;
+            READY_SPARSE: return core_cycle % 4 == 0;
             default: begin
                 if (ready_hold == 0) begin
                     int pick;
@@ -2057,6 +2059,14 @@ module diffa_cae_tb;
         send_frames(1, 1, 0, 0);
         check_counters(FRAME_DONE | TLAST_ERROR, 4, 3);
         write_register(ADDR_INT_STATUS, 32'h7);
+
+        // TUSER error via full buffer
+        // A sink that takes one beat in four keeps both entries full, so
+        // every beat enters the second entry.
+        set_traffic(READY_SPARSE, 0, 0);
+        send_frames(0, 0, 0, 0);
+        check_counters(FRAME_DONE | TUSER_ERROR, 5, 4);
+        write_register(ADDR_INT_STATUS, 32'h7);
         disable_engine();
 
         // junk ahead of TUSER
@@ -2064,7 +2074,7 @@ module diffa_cae_tb;
         set_traffic(READY_RANDOM, 10, 0);
         enable_engine();
         send_frames(0, 0, 1, 0);
-        check_counters(FRAME_DONE, 5, 3);
+        check_counters(FRAME_DONE, 6, 4);
         if (junk_accepted != frame_start[0]) begin
             fail($sformatf("%0d junk beats accepted, expected %0d", junk_accepted, frame_start[0]));
         end
