@@ -11,21 +11,32 @@ and the previous guide row.
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed block of run 04: the macro row along the north
+The picture shows the routed block of run 05: the macro row along the north
 edge, the datapath below it, the input stream on the west edge, the output
 stream on the east edge and the AHB, clock and scan pins on the south edge.
 
 ## Status
 
-**Not signed off.** The last full sign-off run (run 04) ended in SIGNOFF FAIL.
-Its failures and the fixes made since are listed in
-[runs/04_first_route.rst](runs/04_first_route.rst). Open items stand in
-`signoff/pending` with their figures.
+**Not signed off.** The last full sign-off run, run 05 on commit b633474,
+ended in SIGNOFF FAIL with 27 checks passed and two failed:
+
+- slack: hold in the `shift` mode misses by 39.7 ps at SS on five paths
+  from `scan_in` ports to the first flop of their chains. The flow repaired
+  hold in `func` only. The fix (hold repair of the scan ports in
+  `flow/cts_repair.tcl`) is committed but has not been run.
+- record: `runs/signoff.csv` is not written yet.
+
+Both stand in `signoff/pending` with their figures. Closed in run 05: bench,
+gatesim on both netlists from random and all-ones starts, coverage, mutants,
+equiv, rtl, structure, crossings, placement, macros, grid, routing (0
+violations), power, ir, drc, lvs, corners, parasitics, clocks, electrical,
+sdc, constrained, exceptions and goals. See
+[runs/05_second_route.rst](runs/05_second_route.rst) and the table of runs
+in [runs/index.rst](runs/index.rst).
 
 The RTL is frozen at commit 787dd04, with the outline fixed at 201.960 x
-151.470 um (doc/plan.rst, section 9). Figures below come from run 04
-(scripts of commit a1c7b91 before its fixes, RTL of commit 88e7bcd), except
-where a row names another run.
+151.470 um (doc/plan.rst, section 9). Figures below come from run 05
+(commit b633474) unless a row names another run.
 
 ## Targets and results
 
@@ -35,24 +46,28 @@ are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS in `func` | 1.0 GHz, slack >= 0 | +19.0 ps | 04 |
-| Hold at SS and FF, `func` | >= 0 | +13.4 ps, +4.6 ps | 04 |
-| Hold, `shift` | >= 0 | -58.6 ps (rst_n) | 04 |
+| Core clock, setup at SS in `func` | 1.0 GHz, slack >= 0 | +22.6 ps | 05 |
+| Setup at FF in `func` | >= 0 | +187.2 ps | 05 |
+| Hold at SS and FF in `func` | >= 0 | +22.8 ps, +7.4 ps | 05 |
+| Hold in `shift` | >= 0 | -39.7 ps at SS (5 scan input paths) | 05 |
 | Throughput | 1000 pixels per kcycle | 1000 | bench `workload` |
-| Bit-exact against the model | every beat | 12 of 12 runs pass | bench |
-| Cells | about 52,000 (at most 104,000) | 37,855 synthesized | 01 |
-| SLVT share | <= 25% | 13.4% after repair | 05 placement |
-| Outline | 4:3, 52% at first floorplan | 201.960 x 151.470 um, 51.9% | 03 |
-| Static IR drop per rail | <= 3% | 2.59% (estimate) | 04 |
-| Power, workload | | 80.5 mW, 66.7 mW of it SRAM (estimate) | 04 |
-| DRC | no marker beyond a stock block's | 0 | 04 |
-| LVS | clean | clean | 04 |
-| Router violations | 0 | 2 | 04 |
-| Clock slew at TT | <= 60 ps | 84.5 ps | 04 |
-| Slew at SS | <= 320 ps | 437 ps on 64 pins | 04 |
-| Scan | 16 chains, balanced within 1 | 16 of 408 flops | 03 |
-| Coverage, lines and branches | >= 90% | passes | CI |
-| Mutants | 26 of 30, 14 of 20 | pass, 2 survivors | CI |
+| Bit-exact against the model | every beat | 12 of 12 runs pass, RTL and both netlists | 05 |
+| Cells | about 52,000 (at most 104,000) | 37,963 synthesized | 05 |
+| SLVT share | <= 25% | 13.4% after repair | CI, `make check-floorplan` |
+| Outline | 4:3, 52% at first floorplan | 201.960 x 151.470 um, 51.9% | 05 |
+| Utilization after routing | | 57.2% | 05 |
+| Static IR drop per rail | <= 3% | 2.58% (estimate) | 05 |
+| Power, workload | | 80.2 mW, 66.7 mW of it SRAM (estimate) | 05 |
+| DRC | no marker beyond a stock block's | 0 | 05 |
+| LVS | clean | clean | 05 |
+| Router violations | 0 | 0 | 05 |
+| Clock slew at TT | <= 60 ps | 41.2 ps | 05 |
+| Clock skew, insertion at SS | | 88 ps, 301 ps | 05 |
+| Port register skew | <= 30 ps | 27 ps | 05 |
+| Scan | 16 chains, balanced within 1 | 16 of 406 or 407 flops | CI, `make check-floorplan` |
+| Every third M7 track free | no block metal | 1052 tracks, 0 shapes | CI, `make check-floorplan` |
+| Coverage, lines and branches | >= 90% | passes | 05 |
+| Mutants | 26 of 30, 14 of 20 | pass, 1 survivor left | CI |
 
 ## Layout of the repository
 
