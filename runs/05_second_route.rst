@@ -63,8 +63,9 @@ The remaining slack failure is hold in ``shift`` on five paths from
 in ``func`` only, and ``func.sdc`` cuts the hold check of the scan ports
 since commit b8174bd, so nothing repaired them. The tree repair stage now
 lifts that cut for the repair, as it does for ``rst_n`` (commit 1ea67f6).
-This fix has not been run yet. The record check fails until
-``runs/signoff.csv`` is written by a run with ``--record``.
+This fix has not been run yet. The record check failed because ``runs/signoff.csv`` did not exist. A
+second sign-off run of the same database with ``--record`` wrote it, with the
+same verdict otherwise (27 passed, slack failed).
 
 Power and IR figures rest on the typical-only SRAM models and the specified
 macro powers, so they are estimates.

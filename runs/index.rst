@@ -26,3 +26,7 @@ run called for. (d) router: 2 M4 spacing markers. (e) in ``func``; ``shift`` mis
 39.7 ps on five scan input paths.
 Runs 01 to 03 are unplaced or placed estimates. Run 03's hold is with ideal
 clocks. Runs 04 and 05 are signoff's figures on extracted parasitics.
+
+``runs/signoff.csv`` holds the main figures of run 05. It is written by
+``signoff run signoff/diffa_cae.toml --record`` and must not be edited. The
+record check compares later runs with it.

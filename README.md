@@ -18,15 +18,18 @@ stream on the east edge and the AHB, clock and scan pins on the south edge.
 ## Status
 
 **Not signed off.** The last full sign-off run, run 05 on commit b633474,
-ended in SIGNOFF FAIL with 27 checks passed and two failed:
+ended in SIGNOFF FAIL with 27 checks passed and two failed, slack and
+record:
 
 - slack: hold in the `shift` mode misses by 39.7 ps at SS on five paths
   from `scan_in` ports to the first flop of their chains. The flow repaired
   hold in `func` only. The fix (hold repair of the scan ports in
-  `flow/cts_repair.tcl`) is committed but has not been run.
-- record: `runs/signoff.csv` is not written yet.
+  `flow/cts_repair.tcl`) is committed but has not been run. The miss stands
+  in `signoff/pending` with its figures.
+- record: `runs/signoff.csv` did not exist. It was then written from the
+  same database with `--record`, so later runs are compared with run 05.
 
-Both stand in `signoff/pending` with their figures. Closed in run 05: bench,
+Closed in run 05: bench,
 gatesim on both netlists from random and all-ones starts, coverage, mutants,
 equiv, rtl, structure, crossings, placement, macros, grid, routing (0
 violations), power, ir, drc, lvs, corners, parasitics, clocks, electrical,
