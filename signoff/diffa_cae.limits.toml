@@ -86,3 +86,10 @@ load_ff   = 10.0
 [[goal]]
 figure = "bench_pixels_per_kcycle"   # accepted input beats per 1000 cycles within a frame
 min    = 1000
+
+# Outline fixed at RTL freeze: 4:3 die of 201.960 x 151.470 um, from 52%
+# utilization of cells and macros over the core at the first floorplan
+[[goal]]
+figure = "die_area_um2"
+min    = 30590
+max    = 30591
