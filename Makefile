@@ -23,7 +23,7 @@ export FLOW_HOME PLATFORM_DIR LIB_DIR SYNTH_DIR PNR_DIR NETLIST SDC THREADS
 
 .PHONY: all synth libs floorplan scan tapcell pdn reserve place repair \
         congestion image check-floorplan ci clean-pnr FORCE \
-        model-test vectors function xcheck scan-sim early signoff picture
+        model-test vectors function hold-probe xcheck scan-sim early signoff picture
 .DELETE_ON_ERROR:
 
 all: repair
@@ -197,6 +197,10 @@ vectors:
 
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
+
+# Bench with the SRAM wrapper's held read word inverted (doc/plan.rst, 4.5)
+hold-probe:
+	python3 tests/holdprobe/holdprobe.py --jobs 4
 
 xcheck: $(NETLIST)
 	python3 tests/xcheck/xcheck.py --netlist $(NETLIST)

@@ -253,6 +253,20 @@ view, so these figures are estimates, and sign-off derates such instances by
 to five buffers on each of the 500 input nets. Room for them is allowed in
 the channels (section 6.3).
 
+4.5 Held read word
+------------------
+
+The macro drives unknown data after a cycle without access, so the wrapper
+``sram_sp`` holds each read word in a register clocked only in the cycle after
+the read, 896 flip-flops over the eight macros. The datapath's own read
+registers are clocked by the step enable, so a stall between a read and the
+next step makes them capture the held word, not the macro's output.
+``tests/holdprobe/holdprobe.py`` builds the bench with the held word replaced
+by its bitwise inverse and runs the twelve bench runs of ``design.json``. With the RTL
+of 787dd04 (run at 4083565) five runs fail with it: ``+test=stall +seed=1`` (the
+back-pressure run), ``core_reset``, ``fabric_reset``, ``errors`` and ``short``;
+the unchanged RTL passes all twelve. The hold registers therefore stay.
+
 5 Clocks, resets and modes
 ==========================
 
