@@ -51,7 +51,9 @@
     "files": [
       "tb/diffa_cae_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

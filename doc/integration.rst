@@ -224,3 +224,114 @@ loaded, because with several corners loaded the fast view takes the slow
 clock-to-output. The views are written from an SDC without driving cells, so
 their arcs hold no port driver delay. The block's clock insertion delay is in
 the views' arcs and is to be balanced by the SoC's clock tree.
+
+9 Reference model
+=================
+
+9.1 Model
+---------
+
+The reference model (``model/diffa_model.py``) computes the block's output
+stream bit-exact from its input stream and its register values. It needs
+Python 3 and its standard library only. It models one pass under one
+configuration per call, so a pass-2 stream, which holds the pass-1 rows in
+reverse order, is assembled by the caller. A stream is run with the calls in
+the following table.
+
+==================== ========================================================
+Call                 Use
+==================== ========================================================
+``Config``           configuration from ``pass_number`` (1 or 2),
+                     ``last_row``, ``last_stripe`` and the 64 entries each of
+                     ``table_h`` and ``table_v``
+``unpack_input``     input beat from a word {tuser, tlast, ``s_axis_tdata``}
+``run``              runs a list of input beats under a configuration and
+                     returns a ``Result``
+``pack_output``      word {tuser, tlast, ``m_axis_tdata``} of an output beat
+==================== ========================================================
+
+``Result.beats`` holds the output beats in the order of the port, and
+``Result.frames`` holds one report per frame with the ``TLAST_ERROR`` and
+``TUSER_ERROR`` flags of ``INT_STATUS``. Beats that arrive between frames
+without TUSER are counted in ``Result.discarded``, as the block drops them.
+The output of a frame is produced once its last input beat has arrived, so
+the beats of a frame left incomplete at the end of the stream are counted in
+``Result.pending`` and give no output.
+
+9.2 Stream files
+----------------
+
+The vectors of each case in ``tests/cases/`` are written by
+``model/gen_vectors.py`` from the case list ``tests/cases/cases.json``
+(``make vectors``). A case directory holds the files in the following table.
+Each file begins with one comment line and then holds one hexadecimal word per
+line. The bit fields of ``s_axis_tdata`` and ``m_axis_tdata`` are those of the
+interface specification, section Stream beats.
+
+============== ====== =======================================================
+File           Digits Word on each line
+============== ====== =======================================================
+``meta.hex``   8      one figure of the case, named in a trailing comment
+                      (beat and frame counts, ``CTRL.PASS``, ``LAST_ROW``,
+                      ``LAST_STRIPE``, expected error flags)
+``config.hex`` 11     register write {``ahb_haddr``, ``ahb_hwdata``}, in the
+                      order ``GEOMETRY``, ``TABLE_H``, ``TABLE_V``, then
+                      ``CTRL`` with ``ENABLE`` set
+``in.hex``     43     input beat {``s_axis_tuser``, ``s_axis_tlast``,
+                      ``s_axis_tdata``}, in stream order
+``out.hex``    41     output beat {``m_axis_tuser``, ``m_axis_tlast``,
+                      ``m_axis_tdata``}, in stream order
+============== ====== =======================================================
+
+A case list of its own is written with
+``python3 model/gen_vectors.py --cases LIST --out DIRECTORY``. The model's
+tests (``make model-test``) check that the committed vectors are current and
+that every ``out.hex`` is the model's output for its ``in.hex`` and
+``config.hex``.
+
+9.3 Comparison with the block
+-----------------------------
+
+The following command runs the stream of a case directory through the model
+and writes the expected output beats in the form of ``out.hex``, without the
+comment line. It is run from the repository root.
+
+::
+
+   python3 - tests/cases/errors > expected.hex <<'EOF'
+   import sys
+   sys.path.insert(0, "model")
+   import diffa_model as model
+
+   def words(path):
+       return [int(line.split()[0], 16) for line in open(path)
+               if line.strip() and not line.startswith("//")]
+
+   case = sys.argv[1]
+   registers = {word >> 32: word & 0xFFFFFFFF for word in words(f"{case}/config.hex")}
+   config = model.Config(
+       pass_number = 1 + (registers[0x000] >> 1 & 1),
+       last_row    = registers[0x010] & 0x7FF,
+       last_stripe = registers[0x010] >> 16 & 0xF,
+       table_h     = [registers[0x100 + 4 * n] for n in range(64)],
+       table_v     = [registers[0x200 + 4 * n] for n in range(64)],
+   )
+   result = model.run(config, [model.unpack_input(word) for word in words(f"{case}/in.hex")])
+   for beat in result.beats:
+       print(f"{model.pack_output(beat):041x}")
+   EOF
+
+The block's output is captured as one word {``m_axis_tuser``,
+``m_axis_tlast``, ``m_axis_tdata``} at every rising ``clk`` edge with
+``m_axis_tvalid`` and ``m_axis_tready`` both high, written in the same
+41-digit form. The comparison is bit-exact over all 162 bits of every beat and
+in order. The timing of the beats is free. A captured file
+``captured.hex`` is compared with
+
+::
+
+   diff captured.hex expected.hex
+
+which prints nothing when every beat matches. The testbench makes the same
+comparison beat by beat against ``out.hex`` in every run that streams a case,
+and reports each mismatch with its frame, row and position.

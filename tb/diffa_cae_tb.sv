@@ -24,15 +24,6 @@ module diffa_cae_tb;
     localparam real SETTLE_NS     = 25.0;
     localparam real WATCHDOG_NS   = 80000.0;
 
-    localparam bit [11:0] ADDR_CTRL       = 12'h000;
-    localparam bit [11:0] ADDR_STATUS     = 12'h004;
-    localparam bit [11:0] ADDR_INT_STATUS = 12'h008;
-    localparam bit [11:0] ADDR_INT_ENABLE = 12'h00C;
-    localparam bit [11:0] ADDR_GEOMETRY   = 12'h010;
-    localparam bit [11:0] ADDR_FRAMES     = 12'h014;
-    localparam bit [11:0] ADDR_TABLE_H    = 12'h100;
-    localparam bit [11:0] ADDR_TABLE_V    = 12'h200;
-
     localparam bit [31:0] GEOMETRY_MASK   = 32'h000F_07FF;
     localparam bit [2:0]  FRAME_DONE      = 3'b001;
     localparam bit [2:0]  TLAST_ERROR     = 3'b010;
@@ -83,67 +74,14 @@ module diffa_cae_tb;
     logic         hclk    = 1'b0;
     logic         rst_n   = 1'b0;
     logic         hresetn = 1'b0;
-    logic         s_axis_tvalid;
-    logic         s_axis_tready;
-    logic [167:0] s_axis_tdata;
-    logic         s_axis_tlast;
-    logic         s_axis_tuser;
-    logic         m_axis_tvalid;
-    logic         m_axis_tready;
-    logic [159:0] m_axis_tdata;
-    logic         m_axis_tlast;
-    logic         m_axis_tuser;
-    logic         ahb_hsel;
-    logic [11:0]  ahb_haddr;
-    logic [1:0]   ahb_htrans;
-    logic         ahb_hwrite;
-    logic [2:0]   ahb_hsize;
-    logic [31:0]  ahb_hwdata;
-    logic         ahb_hready;
-    logic         ahb_hreadyout;
-    logic [31:0]  ahb_hrdata;
-    logic         ahb_hresp;
-    logic         irq;
-    logic         scan_en;
-    logic [15:0]  scan_in;
-    logic [15:0]  scan_out;
 
     logic         hready_other_low;
+
+    `include "diffa_cae_dut.svh"
 
     // A single-slave bus, so the DUT's own HREADYOUT closes the loop. The
     // override stands for another slave that inserts a wait state.
     assign ahb_hready = ahb_hreadyout & ~hready_other_low;
-
-    diffa_cae dut (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .hclk          (hclk),
-        .hresetn       (hresetn),
-        .s_axis_tvalid (s_axis_tvalid),
-        .s_axis_tready (s_axis_tready),
-        .s_axis_tdata  (s_axis_tdata),
-        .s_axis_tlast  (s_axis_tlast),
-        .s_axis_tuser  (s_axis_tuser),
-        .m_axis_tvalid (m_axis_tvalid),
-        .m_axis_tready (m_axis_tready),
-        .m_axis_tdata  (m_axis_tdata),
-        .m_axis_tlast  (m_axis_tlast),
-        .m_axis_tuser  (m_axis_tuser),
-        .ahb_hsel      (ahb_hsel),
-        .ahb_haddr     (ahb_haddr),
-        .ahb_htrans    (ahb_htrans),
-        .ahb_hwrite    (ahb_hwrite),
-        .ahb_hsize     (ahb_hsize),
-        .ahb_hwdata    (ahb_hwdata),
-        .ahb_hready    (ahb_hready),
-        .ahb_hreadyout (ahb_hreadyout),
-        .ahb_hrdata    (ahb_hrdata),
-        .ahb_hresp     (ahb_hresp),
-        .irq           (irq),
-        .scan_en       (scan_en),
-        .scan_in       (scan_in),
-        .scan_out      (scan_out)
-    );
 
     // ========================================================================
     // Options and random numbers

@@ -42,7 +42,9 @@ def copy_sources(design, variant, corrupt):
         shutil.rmtree(tree)
     sources = design["files"] + design["bench"]["files"] + sorted(
         str(p.relative_to(ROOT)) for p in (ROOT / "tb" / "models").glob("*.sv"))
-    for name in sources:
+    headers = sorted(str(p.relative_to(ROOT)) for directory in design["bench"]["inc"]
+                     for p in (ROOT / directory).glob("*.svh"))
+    for name in sources + headers:
         target = tree / name
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copyfile(ROOT / name, target)
@@ -61,6 +63,7 @@ def build(design, variant, corrupt, jobs):
     command = ["verilator", "--binary", "--timing", "-Wno-fatal",
                "-j", str(jobs), "--build-jobs", str(jobs),
                "--top-module", design["bench"]["top"], "-Mdir", str(obj)]
+    command += [f"-I{tree / directory}" for directory in design["bench"]["inc"]]
     command += [str(tree / name) for name in sources]
     with open(log, "w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT)

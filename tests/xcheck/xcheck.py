@@ -18,6 +18,7 @@ ROOT        = Path(__file__).resolve().parents[2]
 BUILD       = ROOT / "build" / "xcheck"
 BENCH       = ROOT / "tests" / "xcheck" / "xcheck_tb.sv"
 MODELS      = ROOT / "tb" / "models"
+INCLUDE     = ROOT / "tb"
 NETLIST     = ROOT / "build" / "synth" / "diffa_cae.v"
 FLOW_HOME   = Path(os.environ.get("FLOW_HOME") or "/opt/orfs/flow")
 CELL_DIR    = FLOW_HOME / "platforms" / "asap7" / "verilog" / "stdcell"
@@ -62,7 +63,7 @@ def memory_models(design):
 # With zero delays, Icarus may update a flip-flop before the clock gate
 # on the same edge, and a flop behind the gate then takes data launched
 # at that edge. The copies give every flip-flop and latch output 10 ps.
-def cell_models(netlist):
+def cell_models(netlist, build):
     suffixes = sorted(set(re.findall(r"_ASAP7_75t_([A-Z]+)\b", netlist.read_text())))
     if not suffixes:
         raise CheckError(f"no ASAP7 cells in {netlist}")
@@ -81,9 +82,9 @@ def cell_models(netlist):
         raise CheckError(f"no flip-flop outputs found in the models under {CELL_DIR}")
 
     copies = []
-    (BUILD / "cells").mkdir(parents=True, exist_ok=True)
+    (build / "cells").mkdir(parents=True, exist_ok=True)
     for suffix in suffixes:
-        path = BUILD / "cells" / f"asap7_{suffix}.v"
+        path = build / "cells" / f"asap7_{suffix}.v"
         path.write_text(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", delayed))
         copies.append(path)
     return suffixes, copies
@@ -93,16 +94,17 @@ def cell_models(netlist):
 # Simulation
 # ============================================================================
 
-def simulate(name, sources):
-    executable = BUILD / f"{name}.vvp"
-    log_path   = BUILD / f"{name}.log"
+def simulate(name, sources, build):
+    executable = build / f"{name}.vvp"
+    log_path   = build / f"{name}.log"
     started    = time.monotonic()
 
     compile_run = subprocess.run(
-        ["iverilog", "-g2012", "-s", "xcheck_tb", "-o", str(executable), str(BENCH)]
+        ["iverilog", "-g2012", "-s", "xcheck_tb", "-I", str(INCLUDE), "-o", str(executable),
+         str(BENCH)]
         + [str(path) for path in sources],
         cwd=ROOT, capture_output=True, text=True)
-    (BUILD / f"{name}.compile.log").write_text(compile_run.stdout + compile_run.stderr)
+    (build / f"{name}.compile.log").write_text(compile_run.stdout + compile_run.stderr)
     if compile_run.returncode != 0:
         errors = [line for line in compile_run.stderr.splitlines() if "error" in line.lower()]
         return name, False, "compile failed: " + " | ".join(errors[:3]), 0.0
@@ -125,7 +127,7 @@ def simulate(name, sources):
     if errors:
         details += errors[:3]
     if not verdicts:
-        details.append(f"no verdict, exit code {code}, see {log_path.relative_to(ROOT)}")
+        details.append(f"no verdict, exit code {code}, see {log_path}")
     return name, passed, "\n".join(details), elapsed
 
 
@@ -139,11 +141,14 @@ def main():
                         help="tree that holds the RTL files named in design.json")
     parser.add_argument("--netlist", default=None,
                         help="netlist to check, 'none' to skip (default: the synthesized one if built)")
+    parser.add_argument("--build", type=Path, default=BUILD,
+                        help="directory for the simulations and their logs")
     options = parser.parse_args()
 
     try:
         require_tools()
-        BUILD.mkdir(parents=True, exist_ok=True)
+        build = options.build.resolve()
+        build.mkdir(parents=True, exist_ok=True)
         design, files = rtl_sources(options.source.resolve())
         memories = memory_models(design)
         clock_gate = MODELS / CLOCK_GATE
@@ -166,7 +171,7 @@ def main():
             netlist = None
             print(f"netlist  skipped, {NETLIST.relative_to(ROOT)} not built")
         if netlist is not None:
-            suffixes, cells = cell_models(netlist)
+            suffixes, cells = cell_models(netlist, build)
             targets.append(("netlist", [netlist] + cells + memories))
             print(f"netlist  {netlist}, cells {', '.join(suffixes)} from {CELL_DIR}")
     except CheckError as error:
@@ -174,7 +179,7 @@ def main():
         return 1
 
     with ThreadPoolExecutor(max_workers=2) as pool:
-        results = list(pool.map(lambda target: simulate(*target), targets))
+        results = list(pool.map(lambda target: simulate(*target, build), targets))
 
     for name, passed, details, elapsed in results:
         print(f"{name:<8} {'PASS' if passed else 'FAIL'} in {elapsed:.1f} s")
