@@ -337,6 +337,41 @@ proc clock_root {iterm} {
     return ""
 }
 
+# Next scan element on a net, searched through buffers and hold delay
+# cells, since a flop's output can feed the next SI and functional logic
+# through separate hold buffers
+proc scan_successor {net} {
+    set pending [list $net]
+    for {set index 0} {$index < [llength $pending] && $index < 64} {incr index} {
+        set current [lindex $pending $index]
+        foreach iterm [$current getITerms] {
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin    [[$iterm getMTerm] getName]
+            if {[string match SDFH* $master] && $pin eq "SI"} {
+                return [list flop $inst]
+            } elseif {[string match DLL* $master] && $pin eq "D"} {
+                return [list latch $inst]
+            }
+        }
+        foreach bterm [$current getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                return [list port $bterm]
+            }
+        }
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            }
+        }
+    }
+    return ""
+}
+
 set chain_count 16
 set lengths     {}
 set chain_notes {}
@@ -354,19 +389,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set domain ""
     set ended  0
     while {!$ended && $length < 100000} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            set inst   [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            set pin    [[$iterm getMTerm] getName]
-            if {[string match SDFH* $master] && $pin eq "SI"} {
-                set next [list flop $inst]
-            } elseif {[string match DLL* $master] && $pin eq "D"} {
-                set next [list latch $inst]
-            } elseif {[string match BUF* $master] && $pin eq "A" && $next eq ""} {
-                set next [list buffer $inst]
-            }
-        }
+        set next [scan_successor $net]
         foreach port [$net getBTerms] {
             if {[$port getName] eq "scan_out\[$chain\]"} {
                 set ended 1
@@ -381,6 +404,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
         lassign $next kind inst
         switch $kind {
+            port {
+                if {[$inst getName] ne "scan_out\[$chain\]"} {
+                    lappend chain_notes "chain $chain ends on [$inst getName]"
+                }
+                break
+            }
             flop {
                 set flop_domain [clock_root [$inst findITerm CLK]]
                 if {$domain ne "" && $flop_domain ne $domain} {
@@ -399,9 +428,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
                 }
                 set domain ""
                 set net [[$inst findITerm Q] getNet]
-            }
-            buffer {
-                set net [[$inst findITerm Y] getNet]
             }
         }
         if {$net eq "NULL"} {

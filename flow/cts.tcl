@@ -39,19 +39,27 @@ set clock_buffer BUFx12_ASAP7_75t_L
 
 repair_clock_inverters
 
-# The builder's dummy loads stop it with CTS-0118 on this platform, since
-# it finds no master for them, so none are used. Buffers every 30 um keep
-# the sparse ungated tree under the 60 ps clock slew limit at typical.
-# Without them one branch along the macro row reached 84 ps.
+# Cluster diameter and the longest clock wire come from the clock slew
+# limit (flow/cts_budget.py). Buffers are spaced 30 um apart, well inside
+# the wire limit, because at the limit itself the builder added delay
+# buffers to balance the tree and setup slack at global route fell by 48 ps.
+# The builder's dummy loads stop it with CTS-0118 on this platform, since it
+# finds no master for them.
+source $pnr_dir/cts_budget.tcl
+set buffer_distance 30
+if {$buffer_distance > $cts_wire_limit} {
+    error "buffer spacing $buffer_distance um exceeds the clock wire limit of $cts_wire_limit um"
+}
+
 clock_tree_synthesis \
-    -root_buf                     $clock_buffer \
-    -buf_list                     $clock_buffer \
+    -root_buf                      $clock_buffer \
+    -buf_list                      $clock_buffer \
     -sink_clustering_enable \
-    -sink_clustering_size         20 \
-    -sink_clustering_max_diameter 40 \
-    -distance_between_buffers     30 \
-    -dont_use_dummy_load \
-    -repair_clock_nets
+    -sink_clustering_size          $cts_cluster_size \
+    -sink_clustering_max_diameter  $cts_cluster_diameter \
+    -macro_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers      $buffer_distance \
+    -dont_use_dummy_load
 
 # ============================================================================
 # Macros on the register tree
@@ -156,6 +164,11 @@ foreach feed $feeds {
 # ============================================================================
 # Legalization and reports
 # ============================================================================
+
+# Long clock wires, such as the ungated net that reaches the read flags
+# beside every macro, are split at the wire limit
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $cts_wire_limit
 
 detailed_placement
 check_placement -verbose
