@@ -7,14 +7,18 @@ KLAYOUT      ?= klayout
 
 export FINAL_DIR
 
-.PHONY: cts groute droute finish gds
+.PHONY: cts groute droute eco finish gds
 
 # ============================================================================
 # Clock trees
 # ============================================================================
 
-CTS_INPUTS        := $(PNR_DIR)/repair.odb $(SDC) flow/setup.tcl flow/cts.tcl
+CTS_INPUTS        := $(PNR_DIR)/repair.odb $(PNR_DIR)/cts_budget.tcl $(SDC) flow/setup.tcl flow/cts.tcl
 CTS_REPAIR_INPUTS := $(PNR_DIR)/cts.odb $(SDC) flow/setup.tcl flow/cts_repair.tcl
+
+# Tree settings from the clock slew limit
+$(PNR_DIR)/cts_budget.tcl: flow/cts_budget.py
+	python3 flow/cts_budget.py --platform $(PLATFORM_DIR) --out $@
 
 $(PNR_DIR)/cts.sha256: $(CTS_INPUTS) FORCE
 	$(call stamp,$(CTS_INPUTS))
@@ -49,10 +53,23 @@ groute: $(PNR_DIR)/groute.odb
 droute: $(PNR_DIR)/droute.odb
 
 # ============================================================================
+# Timing ECO on the routed database
+# ============================================================================
+
+ECO_INPUTS        := $(PNR_DIR)/droute.odb $(SDC) flow/setup.tcl flow/eco.tcl
+
+$(PNR_DIR)/eco.sha256: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS))
+$(PNR_DIR)/eco.odb: $(PNR_DIR)/eco.sha256
+	$(call run_stage,eco,eco.tcl)
+
+eco: $(PNR_DIR)/eco.odb
+
+# ============================================================================
 # Final views
 # ============================================================================
 
-FINISH_INPUTS     := $(PNR_DIR)/droute.odb $(SDC) flow/setup.tcl flow/finish.tcl
+FINISH_INPUTS     := $(PNR_DIR)/eco.odb $(SDC) flow/setup.tcl flow/finish.tcl
 GDS_INPUTS        := $(FINAL_DIR)/diffa_cae.def flow/gds.py
 
 # The database, DEF, netlist and SPEF come from one run
@@ -71,3 +88,5 @@ $(FINAL_DIR)/diffa_cae.gds: $(FINAL_DIR)/gds.sha256
 
 finish: $(FINAL_DIR)/diffa_cae.odb
 gds:    $(FINAL_DIR)/diffa_cae.gds
+
+-include flow/views.mk

@@ -1,0 +1,154 @@
+# ============================================================================
+# eco.tcl -- timing repair on the routed database
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $pnr_dir/droute.odb
+load_liberty
+set ::clock_tree_built 1
+load_constraints
+
+# The router's result depends on the thread count, as in droute.tcl
+set_thread_count 8
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+file mkdir $pnr_dir/reports
+
+# ============================================================================
+# Extracted timing
+# ============================================================================
+
+define_process_corner -ext_model_index 0 rc
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $pnr_dir/eco_routed.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $pnr_dir/eco_routed.spef
+}
+
+# Shift mode times the hold of rst_n and the scan ports, which func cuts,
+# so the cuts are lifted here as in cts_repair.tcl
+set_multicycle_path -hold -reset_path -from [get_ports rst_n] 0
+set_multicycle_path -hold -reset_path -from [get_ports {scan_in[*]}] 0
+set_multicycle_path -hold -reset_path -to [get_ports {scan_out[*]}] 0
+
+proc report_slack {label} {
+    foreach corner {ss ff} {
+        puts [format "%-7s setup %s  WNS %8.1f ps  TNS %10.1f ps" $label $corner \
+            [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max]]
+        puts [format "%-7s hold  %s  WNS %8.1f ps  TNS %10.1f ps" $label $corner \
+            [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+    }
+}
+report_slack before
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# This extraction read setup 7 ps worse and FF hold 1.4 ps better than the
+# sign-off in run 06, so only hold carries a margin
+set setup_margin 0
+set hold_margin  3
+
+proc unlock_cells {block} {
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+unset_dont_use [get_lib_cells */HB*]
+
+# The global routes are rebuilt as in groute.tcl, since the incremental
+# router needs them in memory to reroute only the nets that change
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 100 -allow_congestion
+global_route -start_incremental
+# Buffer removal, cloning and pin swaps would rewire nets that keep their
+# routes, so the repair only sizes cells and adds buffers
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+
+# Only new and resized cells may move in legalization
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+puts "ECO cells         [llength $changed] new or resized"
+
+# Nothing to route again when the repair changed no cell
+if {[llength $changed] == 0} {
+    unlock_cells $block
+    global_route -end_incremental
+    report_slack after
+    write_stage eco
+    exit
+}
+
+detailed_placement
+unlock_cells $block
+check_placement -verbose
+
+# The wires of every net on a changed cell are routed again
+set rerouted 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+}
+puts "ECO nets          $rerouted wires removed"
+
+global_route -end_incremental
+connect_supply
+
+# ============================================================================
+# Detailed routing
+# ============================================================================
+
+detailed_route \
+    -droute_end_iter      64 \
+    -output_drc           $pnr_dir/reports/eco_drc.rpt \
+    -drc_report_iter_step 8 \
+    -verbose              1
+
+check_antennas
+if {![design_is_routed]} {
+    error "nets are left unrouted"
+}
+set report  [open $pnr_dir/reports/eco_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $report]]
+close $report
+puts "Routing violations $markers"
+
+# ============================================================================
+# Extracted timing after the ECO
+# ============================================================================
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $pnr_dir/eco_final.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $pnr_dir/eco_final.spef
+}
+report_slack after
+report_design_area
+
+write_stage eco
