@@ -212,8 +212,9 @@ early: $(PNR_DIR)/repair.odb
 	$(SIGNOFF) --early $(PNR_DIR)/repair.odb --out $(BUILD)/signoff/early
 
 # Sign-off: the whole flow to GDS, every check of signoff in both modes and
-# at every corner, and the project's own checks of what signoff does not
-# measure. Every part runs, and the target fails if any part failed.
+# at every corner, the project's own checks of what signoff does not
+# measure, and the hand-off views. Every part runs, and the target fails if
+# any part failed.
 signoff: gds
 	@status=0; \
 	$(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
@@ -221,12 +222,13 @@ signoff: gds
 	python3 tests/scansim/scansim.py --db $(FINAL_DIR)/diffa_cae.odb \
 	    --chains $(PNR_DIR)/scan_chains.txt || status=1; \
 	python3 tests/xcheck/xcheck.py --netlist $(NETLIST) || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 # Continuous integration: model, bench, coverage and mutants, the four-state
 # check, the flow through placement and repair, the floorplan check and the
 # early sign-off of the placed database
-ci: model-test function xcheck repair
+ci: model-test function xcheck lefcheck-selftest repair
 	$(MAKE) check-floorplan DESIGN=$(PNR_DIR)/repair.odb
 	$(MAKE) early
 

@@ -115,14 +115,29 @@ set_output_delay {*}$fabric -min 0    $ahb_out
 # ============================================================================
 
 # clk and hclk are asynchronous. Each path between them ends in a
-# synchronizer or in data that a four-phase handshake holds stable.
+# synchronizer or in data that a four-phase handshake holds stable. The
+# bounds name those endpoints, so that any other path between the clocks is
+# timed as synchronous and fails.
+set fabric_to_core [get_pins {u_seq.work_*_reg/D u_crossing.u_request_sync.stage1_reg/D
+                              u_crossing.u_report_ack_sync.stage1_reg/D}]
+set core_to_fabric [get_pins {u_crossing.u_ack_sync.stage1_reg/D u_crossing.u_report_sync.stage1_reg/D
+                              u_ahb_regs.frames_failed[*]_reg/D u_ahb_regs.int_status[*]_reg/D}]
 
 # Fabric to core paths are bounded to one clk period without clock latency
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks hclk] -to $fabric_to_core
 # Their hold check is cut because the clocks have no phase relation
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks hclk] -to $fabric_to_core
 
 # Core to fabric paths are bounded to one hclk period without clock latency
-set_max_delay -ignore_clock_latency 2500 -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency 2500 -from [get_clocks clk] -to $core_to_fabric
 # Their hold check is cut because the clocks have no phase relation
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk] -to $core_to_fabric
+
+# scan_en is 0 in this mode, so no core flop captures its scan input from a
+# fabric lockup latch. These chain crossings are timed in shift. The flow
+# inserts the scan flops after synthesis, so the netlist may hold none yet.
+set core_scan [get_pins -quiet -of_objects [all_registers -edge_triggered -clock clk -cells] \
+                   -filter {direction == input && name == SI}]
+if {[llength $core_scan] > 0} {
+    set_false_path -from [get_clocks hclk] -to $core_scan
+}

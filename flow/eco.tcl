@@ -67,13 +67,8 @@ foreach inst [$block getInsts] {
 
 unset_dont_use [get_lib_cells */HB*]
 
-# The global routes are rebuilt as in groute.tcl, since the incremental
-# router needs them in memory to reroute only the nets that change
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_iterations 100 -allow_congestion
-global_route -start_incremental
-# Buffer removal, cloning and pin swaps would rewire nets that keep their
-# routes, so the repair only sizes cells and adds buffers
+# The repair only sizes cells and adds buffers, so that every other cell
+# keeps its routed place
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin \
@@ -94,7 +89,6 @@ puts "ECO cells         [llength $changed] new or resized"
 # Nothing to route again when the repair changed no cell
 if {[llength $changed] == 0} {
     unlock_cells $block
-    global_route -end_incremental
     report_slack after
     write_stage eco
     exit
@@ -103,22 +97,20 @@ if {[llength $changed] == 0} {
 detailed_placement
 unlock_cells $block
 check_placement -verbose
+connect_supply
 
-# The wires of every net on a changed cell are routed again
-set rerouted 0
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
+# Rerouting only the changed nets left the router with several hundred
+# thousand markers in trials, so every signal net is routed again from new
+# global routes, with the settings of groute.tcl
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
-puts "ECO nets          $rerouted wires removed"
-
-global_route -end_incremental
-connect_supply
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 100 -allow_congestion
+repair_antennas
+check_antennas
 
 # ============================================================================
 # Detailed routing
