@@ -22,7 +22,7 @@ OPENROAD     := openroad -no_init -no_splash -threads $(THREADS) -exit
 export FLOW_HOME PLATFORM_DIR LIB_DIR SYNTH_DIR PNR_DIR NETLIST SDC THREADS
 
 .PHONY: all synth libs floorplan scan tapcell pdn reserve place repair \
-        congestion image check-floorplan ci clean-pnr FORCE \
+        congestion image check-floorplan timing-reports ci clean-pnr FORCE \
         model-test vectors function hold-probe xcheck scan-sim early signoff picture
 .DELETE_ON_ERROR:
 
@@ -172,6 +172,22 @@ picture:
 	IMAGE_DB=$(FINAL_DIR)/diffa_cae.odb IMAGE_PNG=$(PNR_DIR)/reports/routed.png \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl 2>&1 | tee $(LOG_DIR)/picture.log
 	convert $(PNR_DIR)/reports/routed.png -resize 640x -colors 64 doc/layout.png
+
+# Exceptions by endpoint, clock skew by sink class and clock slew at TT of
+# the final database, for the run records
+REPORT_DIR   := $(BUILD)/reports
+
+timing-reports:
+	@test -f $(FINAL_DIR)/diffa_cae.odb || { echo "no $(FINAL_DIR)/diffa_cae.odb"; exit 1; }
+	@mkdir -p $(REPORT_DIR)
+	MODE=func SDC=constraints/func.sdc $(OPENROAD) flow/report_exceptions.tcl \
+	    2>&1 | tee $(REPORT_DIR)/exceptions_func.log
+	MODE=shift SDC=constraints/shift.sdc $(OPENROAD) flow/report_exceptions.tcl \
+	    2>&1 | tee $(REPORT_DIR)/exceptions_shift.log
+	MODE=func SDC=constraints/func.sdc $(OPENROAD) flow/report_skew.tcl \
+	    2>&1 | tee $(REPORT_DIR)/skew.log
+	SLEW_DB=$(FINAL_DIR)/diffa_cae.odb SLEW_SPEF=$(FINAL_DIR)/diffa_cae.spef \
+	    $(OPENROAD) flow/report_clock_slew.tcl 2>&1 | tee $(REPORT_DIR)/clock_slew.log
 
 # Placed design and the first floorplan against the floorplan and scan
 # targets. DESIGN may also name a DEF.

@@ -133,11 +133,14 @@ set_max_delay -ignore_clock_latency 2500 -from [get_clocks clk] -to $core_to_fab
 # Their hold check is cut because the clocks have no phase relation
 set_false_path -hold -from [get_clocks clk] -to $core_to_fabric
 
-# scan_en is 0 in this mode, so no core flop captures its scan input from a
-# fabric lockup latch. These chain crossings are timed in shift. The flow
-# inserts the scan flops after synthesis, so the netlist may hold none yet.
+# Scan chains pass from hclk to clk through lockup latches into the scan
+# inputs of core flops. scan_en is 0 in this mode, so these paths carry no
+# data. They are bounded like the other crossings with the hold check cut,
+# and timed in shift. The flow inserts the scan flops after synthesis, so
+# the netlist may hold none yet.
 set core_scan [get_pins -quiet -of_objects [all_registers -edge_triggered -clock clk -cells] \
                    -filter {direction == input && name == SI}]
 if {[llength $core_scan] > 0} {
-    set_false_path -from [get_clocks hclk] -to $core_scan
+    set_max_delay -ignore_clock_latency 1000 -from [get_clocks hclk] -to $core_scan
+    set_false_path -hold -from [get_clocks hclk] -to $core_scan
 }

@@ -47,8 +47,8 @@ report_slack before
 # Repair
 # ============================================================================
 
-# This extraction read setup 7 ps worse and FF hold 1.4 ps better than the
-# sign-off in run 06, so only hold carries a margin
+# This extraction read setup 2 to 7 ps worse than the sign-off in runs 06
+# and 07, and FF hold up to 1.4 ps better, so only hold carries a margin
 set setup_margin 0
 set hold_margin  3
 
@@ -86,11 +86,13 @@ foreach inst [$block getInsts] {
 }
 puts "ECO cells         [llength $changed] new or resized"
 
-# Nothing to route again when the repair changed no cell
+# Extraction drops the router's patches (min-area and the like), so this
+# session never writes the database it extracted. With no cell changed the
+# routed database passes on as it is.
 if {[llength $changed] == 0} {
     unlock_cells $block
     report_slack after
-    write_stage eco
+    file copy -force $pnr_dir/droute.odb $pnr_dir/eco.odb
     exit
 }
 
@@ -131,6 +133,8 @@ set markers [regexp -all -line {^violation type} [read $report]]
 close $report
 puts "Routing violations $markers"
 
+write_stage eco
+
 # ============================================================================
 # Extracted timing after the ECO
 # ============================================================================
@@ -142,5 +146,3 @@ foreach corner {ss ff} {
 }
 report_slack after
 report_design_area
-
-write_stage eco
