@@ -22,7 +22,7 @@ OPENROAD     := openroad -no_init -no_splash -threads $(THREADS) -exit
 export FLOW_HOME PLATFORM_DIR LIB_DIR SYNTH_DIR PNR_DIR NETLIST SDC THREADS
 
 .PHONY: all synth libs floorplan scan tapcell pdn reserve place repair \
-        congestion image check-floorplan timing-reports ci clean-pnr FORCE \
+        congestion image check-floorplan timing-reports pin-map pin-map-selftest ci clean-pnr FORCE \
         model-test vectors function hold-probe xcheck scan-sim early signoff picture
 .DELETE_ON_ERROR:
 
@@ -173,6 +173,19 @@ picture:
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl 2>&1 | tee $(LOG_DIR)/picture.log
 	convert $(PNR_DIR)/reports/routed.png -resize 640x -colors 64 doc/layout.png
 
+# The integration notes' pin map, written from the block's abstract and
+# committed. The generator must refuse the two bad abstracts.
+pin-map:
+	python3 flow/pin_map.py $(BUILD)/views/diffa_cae.lef --out doc/pin_map.rst
+
+pin-map-selftest:
+	@for lef in tests/cases/pin_map/*.lef; do \
+	    if python3 flow/pin_map.py $$lef --out /dev/null; then \
+	        echo "pin_map.py accepted the bad abstract $$lef"; exit 1; \
+	    fi; \
+	done
+	@echo "pin_map.py refuses both bad abstracts, as it must"
+
 # Exceptions by endpoint, clock skew by sink class and clock slew at TT of
 # the final database, for the run records
 REPORT_DIR   := $(BUILD)/reports
@@ -244,7 +257,7 @@ signoff: gds
 # Continuous integration: model, bench, coverage and mutants, the four-state
 # check, the flow through placement and repair, the floorplan check and the
 # early sign-off of the placed database
-ci: model-test function xcheck lefcheck-selftest repair
+ci: model-test function xcheck lefcheck-selftest pin-map-selftest repair
 	$(MAKE) check-floorplan DESIGN=$(PNR_DIR)/repair.odb
 	$(MAKE) early
 

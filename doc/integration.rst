@@ -9,17 +9,31 @@ Diffa-CAE integration notes
 1 Block
 =======
 
-Diffa-CAE is a flat hard block of about 52,000 cells and eight SRAM macros on
-a core of about 216 x 162 um. It takes the cost stream of its 16 disparities
-on the west edge, returns the filtered stream on the east edge, and is
-programmed over AHB-Lite from the south edge. The block has no hardened
-partitions inside, so its timing views describe it completely and no flat
-timing across a hierarchy is needed at the block level. The ports, registers
-and behaviour are specified in the Diffa-CAE interface specification, and the
-implementation in the Diffa-CAE plan.
+Diffa-CAE is a flat hard block with eight SRAM macros. It takes the cost
+stream of its 16 disparities on the west edge, returns the filtered stream on
+the east edge, and is programmed over AHB-Lite from the south edge. The block
+has no hardened partitions inside, so its timing views describe it
+completely. The ports, registers and behaviour are specified in the Diffa-CAE
+interface specification, and the implementation in the Diffa-CAE plan.
+
+Figures in these notes come from the sign-off of run 07 (``make signoff``),
+unless another run is named. The size of the block is given in the following
+table.
+
+=============== =============================================================
+Item            Value
+=============== =============================================================
+Die             201.960 x 151.470 um, fixed at RTL freeze
+Core            197.640 x 147.150 um, 2.160 um inside the die on every side
+Macros          eight, 9,799 um2, in one row along the north core edge
+Standard cells  45,717 placed, 57.3% utilization with the macros (run 07)
+=============== =============================================================
 
 2 Clocks
 ========
+
+2.1 Clock ports
+---------------
 
 The block takes two clocks on the south edge, listed in the following table.
 
@@ -37,63 +51,116 @@ them is synchronized inside the block. In scan shift both are driven from
 the tester at 100 MHz in phase (section 7). Both clocks must keep running
 while their resets are asserted.
 
+2.2 Insertion delay
+-------------------
+
+The insertion delay of each clock is its mean arrival at the clock pins of
+its registers, from the clock port, on the routed and extracted block
+(macros are not counted). The port budgets of section 4.3 count from this
+arrival, and the Liberty views hold it in their arcs. The SoC's clock tree
+must balance each clock pin of the block as a sink with this delay, so that
+the SoC's registers at the other end of each port see the same edge. The
+figures of run 07 in ``func`` are given in the following table, with the
+number of port registers of each clock and the largest deviation of their
+arrival from the mean at SS.
+
+===== ======= ======= ======= ============== ============================
+Clock SS (ns) TT (ns) FF (ns) Port registers Largest deviation at SS (ps)
+===== ======= ======= ======= ============== ============================
+clk     0.316   0.234   0.187            571                         14.4
+hclk    0.196   0.146   0.118            847                          5.4
+===== ======= ======= ======= ============== ============================
+
+SS is 0.63 V at 100 C, TT 0.70 V at 25 C and FF 0.77 V at 0 C.
+In ``shift`` the arrivals of run 07 are the same within 0.1 ps.
+
 3 Resets
 ========
 
 The two resets are independent, and either may be asserted alone at any
-time. Their requirements are given in the following table, and their effect
-at the ports in the interface specification, section Resets and events.
+time, with its clock running. Their requirements are given in the following
+table, and their effect at the ports in the interface specification, section
+Resets and events.
 
 ======== ================ ===================================================
 Port     Kind             Requirement
 ======== ================ ===================================================
-rst_n    asynchronous,    Any source. Held low for at least three ``clk``
-         active low       cycles, because the core enters reset on the second
-                          ``clk`` edge after the fall. A two-flop synchronizer
-                          inside the block releases the core.
+rst_n    asynchronous,    Any source, held low for at least three ``clk``
+         active low       cycles. The two-flop synchronizer ``reset_sync``
+                          takes both edges into ``clk``, so the core's
+                          registers are reset at the third ``clk`` edge after
+                          the fall and run normally from the third edge after
+                          the rise. A shorter pulse can be missed.
 hresetn  synchronous to   Driven from a flip-flop on ``hclk``, as AHB
          hclk, active low requires. It is used directly and timed with the
-                          AHB budget of 1.1 ns, so the transfer in the first
-                          address phase after its release is decoded.
+                          AHB budget of 1.1 ns on both edges.
 ======== ================ ===================================================
 
-No order between the two resets is required at power-up. Software must write
-``GEOMETRY``, both tables and ``CTRL.PASS`` before the first enable, because
-they have no reset.
+The ports of each domain during its reset and in the first cycles after it
+are given in the following table.
+
+========= ================================ ==================================
+Reset     During the reset                 After the release
+========= ================================ ==================================
+rst_n     ``s_axis_tready`` and            ``s_axis_tready`` rises within four
+          ``m_axis_tvalid`` are 0. The     ``clk`` cycles if ``CTRL.ENABLE``
+          frame in progress is lost.       is 1. Beats are discarded until a
+                                           TUSER beat, which starts a frame.
+hresetn   ``ahb_hreadyout`` is 1,          The transfer in the first address
+          ``ahb_hresp`` and ``irq`` are    phase is decoded. Writes to the
+          0, and transfers are ignored.    configuration are answered with
+          The core finishes its frame.     ERROR for two ``hclk`` cycles.
+========= ================================ ==================================
+
+No order between the two resets is required at power-up. ``CTRL.PASS``,
+``GEOMETRY`` and both tables have no reset and keep their values through a
+fabric reset, so software must write them before the first enable after
+power-up. In scan shift both resets are held high.
 
 4 Pins
 ======
 
-4.1 Edges
----------
+4.1 Pin map
+-----------
 
-The pin edges follow the data flow, as the following table shows.
+The pins are placed by the floorplan script in a fixed order, so their
+positions do not change between runs. The stream pins are spread over the
+band of their edge below the macro row, valid, ready, last and user first,
+then the data bits upward from bit 0. The south pins run from west to east
+in the order scan inputs, ``scan_en``, resets, ``hclk``, AHB-Lite requests,
+``clk``, AHB-Lite responses, ``irq`` and scan outputs. Each pin is a 96 nm
+deep rectangle at the die edge on the middle of a routing track. No signal
+pin is on M7, M8 or M9.
 
-=================================== ===== ====== ==========================
-Ports                               Count Edge   Layers
-=================================== ===== ====== ==========================
-``s_axis_*`` (input stream)         172   west   M4, M6
-``m_axis_*`` (output stream)        164   east   M4, M6
-``ahb_*`` (AHB-Lite)                86    south  M5
-``irq``                             1     south  M5
-``clk``, ``hclk``                   2     south  M5
-``rst_n``, ``hresetn``              2     south  M5
-``scan_en``                         1     south  M5
-``scan_in``, ``scan_out``           32    south  M5
-=================================== ===== ====== ==========================
+The map below is generated from the block's LEF by ``flow/pin_map.py``,
+which fails on a pin that is not on an edge or a LEF statement that it
+cannot read.
 
-The stream pins are spread over the part of their edge below the macro row,
-which stands along the north edge. The AHB-Lite pins and ``hclk`` are placed
-near the middle of the south edge, beside the registers. No pin is on M7,
-M8 or M9 except the supply pins.
+.. include:: pin_map.rst
 
-4.2 Port budgets
+4.2 Drivers and loads
+---------------------
+
+Every input is assumed to be driven by ``BUFx2_ASAP7_75t_L``. The output
+loads assumed at sign-off are given in the following table. A larger load
+must be buffered outside the block.
+
+=============================== ============
+Ports                           Load (fF)
+=============================== ============
+``s_axis_tready``               20
+``m_axis_*``                    5
+``ahb_*``, ``irq``              10
+``scan_out`` and all others     10
+=============================== ============
+
+4.3 Port budgets
 ----------------
 
 The port budgets are those of the specification's limits, listed in the
 following table as maximum delays. Each delay is the part of the cycle taken
-outside the block, counted from the mean clock arrival at the block's port
-registers. Minimum delays are 0 ns throughout.
+outside the block, counted from the clock's insertion delay of section 2.2.
+Minimum delays are 0 ns throughout.
 
 =============================== ====== ======= ======== ====================
 Ports                           Mode   Clock   In (ns)  Out (ns)
@@ -113,79 +180,123 @@ described in the Diffa-CAE plan, section Pipeline. The outputs
 ``s_axis_tready``, ``m_axis_*``, ``ahb_hreadyout``, ``ahb_hrdata``,
 ``ahb_hresp`` and ``irq`` come from flip-flops.
 
-4.3 Drivers and loads
----------------------
-
-Every input is assumed to be driven by ``BUFx2_ASAP7_75t_L``. The output
-loads assumed at sign-off are given in the following table. A larger load
-must be buffered outside the block.
-
-=============================== ============
-Ports                           Load (fF)
-=============================== ============
-``s_axis_tready``               20
-``m_axis_*``                    5
-``ahb_*``, ``irq``              10
-``scan_out`` and all others     10
-=============================== ============
-
 5 Routing over the block
 ========================
 
 The block routes signals on M1 to M7. M8 and M9 carry its power grid only,
-and the SoC may not route signals over the block on them. On M7 one track in
+and the SoC must not route signals over the block on them. On M7 one track in
 three is reserved over the whole block for the SoC's distribution of costs to
-the other instances. The reserved tracks are tracks 0, 3, 6 and so on of the
-platform's M7 grid (64 nm pitch, 32 nm wide, vertical), at
-x = 0.016 + 0.192 n um from the block origin. The block must be placed with
-its origin at a multiple of 0.192 um in x, so that these tracks fall on the
-SoC's own distribution tracks.
+the other instances. The reserved tracks are given in the following table.
 
-No reserved track carries block metal, power vias included. The block's power
-stacks from M6 to M8 land on M7 only inside the 96 nm between the spacing
-halos of two reserved wires, centred between them, and there on the two
-free tracks at 32 nm width. The LEF's M7 obstructions cover the block's own
-shapes only, so the reserved tracks are open to the SoC router. A floorplan
-check in CI (``make check-floorplan``) fails on any metal on a reserved track.
+================= ===========================================================
+Item              Value
+================= ===========================================================
+Layer             M7, vertical
+Platform grid     0.064 um pitch, first track at 0.016 um
+Reserved          tracks 0, 3, 6 and so on, one in three
+Position          x = 0.016 + 0.192 n um from the block origin, n = 0 to 1051
+Wire              0.032 um wide, full block height of 151.470 um
+Listed in         ``diffa_cae_m7_tracks.txt``
+================= ===========================================================
+
+The block must be placed in R0 with its origin at a multiple of 0.192 um in
+x, so that the reserved tracks fall on the SoC's own tracks 0, 3, 6 and so
+on. Mirrored about the y axis they would leave the SoC's grid, which is why
+the LEF states no SYMMETRY. The SoC routes each distribution wire straight
+across the block on a reserved track at 0.032 um width. M6 and M8 are
+obstructed over the whole block, so the wire changes layer only outside the
+outline. A wider wire needs more spacing than the track leaves, because the
+M7 width table allows nothing between 0.032 and 0.160 um and wider wires
+need 0.072 um of spacing.
+
+No reserved track carries block metal, power vias included. The block's
+power stacks from M6 to M8 land on M7 only inside the 0.096 um between the
+spacing halos of two reserved wires, centred between them, and there on the
+two free tracks at 0.032 um width. The LEF's M7 obstructions cover the
+block's own shapes only, so the reserved tracks are open to the SoC router.
+``make views`` checks the LEF against the track list
+(``tests/lefcheck/lef_tracks.py``), and a floorplan check in CI
+(``make check-floorplan``) fails on any metal on a reserved track.
 
 6 Power
 =======
 
-6.1 Pins and grid
------------------
+6.1 Supply pins and grid
+------------------------
 
-The supply pins are VDD and VSS, drawn as the block's M9 straps. The SoC
-connects its bumps or its own M9 straps to them. Inside the block the grid
-consists of the M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps. M7
-has no straps, and M6 joins M8 by via stacks under the rule of section 5.
-The macros' supply straps on M4 join the M5 straps above them.
+The supply pins are VDD and VSS, drawn as the block's M9 straps and listed
+in section 4.1. M9 is left open in the LEF so that the SoC's M9 straps can
+join them. Inside the block the grid consists of the M1 and M2 rails, M5 and
+M6 straps, and M8 and M9 straps. M7 has no straps, and M6 joins M8 by via
+stacks under the rule of section 5. The macros' supply straps on M4 join the
+M5 straps above them.
 
-6.2 IR drop
------------
+6.2 Current and IR drop
+-----------------------
 
-Static IR drop is at most 3% per rail. The block's figure is computed with
-the sources on its own M9 pins, so it covers the drop inside the block only.
-In the SoC the drop of the SoC's grid down to those pins adds to it, and the
-3% is divided between the two levels. The SoC's grid must therefore hold its
-own drop to 3% less the block's figure, which is reported with the block's
-sign-off results.
+The power of run 07 is 80.2 mW, from the workload run of the testbench on
+the final netlist in ``func`` at TT (0.70 V, 25 C). It contains 66.7 mW of the
+eight macros, which is their abstract Liberty power plus 10 mW per
+fakeram7_256x256, 6 mW per fakeram_256x128 and 3 mW per fakeram7_256x32, so
+the power and the IR drop are estimates. The static IR drop is analysed at
+0.70 V with this power, fed from the block's nine M9 pin straps per net as
+ideal supplies, so it covers the drop inside the block only. The figures
+per rail are given in the following table. The current is the power divided
+by the supply, and the drop is also given as a share of 0.70 V.
+The worst point of each rail is given by the instance there and its position.
 
-The block's figure rests on 10 mW per fakeram7_256x256, 6 mW per
-fakeram_256x128 and 3 mW per fakeram7_256x32 at 1 GHz, 44 mW for the eight
-macros. These are estimates on abstract models. The logic's power comes from
-the activity of the testbench's workload run.
+==== ========== ========== ========= =========== ==================================
+Rail mA, 0.70 V mA, 0.63 V Drop (mV) % of 0.70 V Worst point (um)
+==== ========== ========== ========= =========== ==================================
+VDD       114.6      127.4      18.1        2.58 u_guide0 macro (6.3, 128.4)
+VSS       114.6      127.4       6.6        0.94 macro_clock_buffer_7 (21.8, 106.4)
+==== ========== ========== ========= =========== ==================================
+
+6.3 Share of the IR budget
+--------------------------
+
+Static IR drop is at most 3% per rail. In the SoC the drop of its own grid
+down to the block's M9 pins adds to the block's figure, so the SoC's grid
+must hold its drop to the share in the following table (run 07). The share at
+0.63 V is the one to design for, because SS is the specification's operating
+point.
+
+==== =============== ===================
+Rail Left at 0.70 V  Left at 0.63 V (SS)
+==== =============== ===================
+VDD  0.42% (2.9 mV)  0.13% (0.8 mV)
+VSS  2.06% (14.4 mV) 1.96% (12.3 mV)
+==== =============== ===================
 
 7 Scan
 ======
 
-The block is full scan with 16 chains. Their rules are the following:
+The block is full scan, with 6,510 scan flip-flops in 16 chains. The chains
+of run 07 are listed in the following table.
 
-* The chains are balanced within one flip-flop and ordered by placement.
-  ``scan_in[i]`` feeds chain i and ``scan_out[i]`` ends it.
-* A lockup latch (``DLLx1_ASAP7_75t_L``) stands wherever a chain passes from
-  one clock domain to the other.
-* The scan flip-flop (``SDFHx1``) has only an inverting output, so data
-  inverts along a chain. The netlist gives the polarity of each cell.
+======= ===== ============== =======================
+Chains  Flops Lockup latches Domains along the chain
+======= ===== ============== =======================
+0 to 4    407 none           clk
+5 to 13   407 1 each         hclk, then clk
+14, 15    406 none           clk
+======= ===== ============== =======================
+
+The chains follow these rules:
+
+* ``scan_in[i]`` feeds chain i and ``scan_out[i]`` ends it, through a
+  ``BUFx2_ASAP7_75t_L`` buffer.
+* The flops are ordered by placement. They are cut into 16 stripes by x,
+  chain 0 in the west. Within a stripe the ``hclk`` flops come first and the
+  ``clk`` flops last, each walked north along the stripe's west half and
+  south along its east half. No chain ends on the first stage of a
+  synchronizer.
+* A lockup latch (``DLLx1_ASAP7_75t_L``) stands where a chain passes from
+  ``hclk`` to ``clk``. It is clocked by ``hclk``, is open while ``hclk`` is
+  low and adds no shift cycle. Every chain ends in ``clk``.
+* The scan flip-flop (``SDFHx1``) has only an inverting output, so each flop
+  passes its bit on inverted. A bit shifted through a whole chain leaves it
+  inverted on the chains of 407 flops and true on those of 406.
 * Shift runs at 100 MHz with ``clk`` and ``hclk`` driven in phase, ``scan_en``
   at 1, and ``rst_n`` and ``hresetn`` held high. Every clock gate is open
   through its test enable during shift.
@@ -193,37 +304,131 @@ The block is full scan with 16 chains. Their rules are the following:
   Paths between ``clk`` and ``hclk`` are timed in neither mode, so a pattern
   that pulsed both could capture across a crossing. Pattern generation must
   keep to this rule.
-* ``scan_out`` is driven low in the RTL and connected by the flow when the
-  chains are stitched, so a netlist from before stitching drives it low.
 
-The scan shift simulation (``make scan-sim``) shifts a pattern through every
-chain of the final netlist.
+The scan shift simulation (``tests/scansim/scansim.py``), which
+``make signoff`` runs on the final database, shifts a pattern through every
+chain.
 
 8 Hand-off views
 ================
 
-The Makefile builds the views in the following table from the routed
-database.
+8.1 Views
+---------
 
-================= ===========================================================
-View              Content
-================= ===========================================================
-GDS               final layout, merged with the cells and macros
-LEF               abstract with pins, the M9 supply pins, obstructions, and
-                  the reserved M7 tracks open
-Liberty, SS       timing model at SS, 0.63 V, 100 C
-Liberty, FF       timing model at FF
-Netlist           Verilog after routing, with the scan chains
-SPEF              parasitics of the routed block
-SDC               constraints of ``func`` and ``shift``
-Reference model   the Python model of the function, bit-exact to the RTL
-================= ===========================================================
+``make views`` writes the views into ``build/views`` from the final database,
+netlist, SPEF and GDS of one run, and rebuilds nothing. ``make signoff`` runs
+it after the sign-off. The GDS, netlist and SPEF are copied, and the other
+views are written by scripts in ``flow/``. Each view is read back once, as
+listed in the following table, and ``build/views/logs/report.txt`` holds the
+results. The track check is ``tests/lefcheck/lef_tracks.py``.
 
-Each Liberty view is written in a session that has only its own corner
-loaded, because with several corners loaded the fast view takes the slow
-clock-to-output. The views are written from an SDC without driving cells, so
-their arcs hold no port driver delay. The block's clock insertion delay is in
-the views' arcs and is to be balanced by the SoC's clock tree.
+=========================== ================= ================================
+View                        Written by        Read back
+=========================== ================= ================================
+``diffa_cae.gds``           copied            KLayout, one top cell
+                                              ``diffa_cae`` filling the die
+                                              outline
+``diffa_cae.lef``           ``views_lef.tcl`` OpenROAD, a block with the
+                                              netlist's pins, the die size and
+                                              the obstructions of section 8.2,
+                                              linked as an instance
+``diffa_cae_m7_tracks.txt`` ``views_lef.tcl`` ``lef_tracks.py``, every
+                                              reserved track open in the LEF
+``diffa_cae_ss.lib``        ``views_lib.tcl`` OpenSTA, the netlist's ports
+                                              with timing arcs
+``diffa_cae_ff.lib``        ``views_lib.tcl`` the same, and FF clock-to-output
+                                              below SS at every clocked output
+``diffa_cae.v``             copied            OpenROAD, linked, with the final
+                                              database's cells less fill and
+                                              taps
+``diffa_cae.spef``          copied            OpenSTA, with the netlist and
+                                              each SDC
+``diffa_cae_func.sdc``      ``views_sdc.tcl`` OpenSTA on the final netlist and
+                                              SPEF, the database's WNS, TNS
+                                              and unconstrained endpoints at
+                                              SS and FF
+``diffa_cae_shift.sdc``     ``views_sdc.tcl`` the same in ``shift``
+=========================== ================= ================================
+
+All nine views of run 07 passed their read-back. The reference model is handed
+over as ``model/diffa_model.py`` (section 9).
+
+8.2 Notes on the views
+----------------------
+
+* The Liberty views model ``func`` at one corner each, SS at 0.63 V and
+  100 C and FF at 0.77 V and 0 C. Each is written by ``write_timing_model``
+  in a session that has only its own corner loaded, because with both
+  corners loaded the fast view took the slow clock-to-output. The SDC it is
+  written from has no driving cells, so the arcs hold no port driver delay.
+  The arcs include the clock insertion delay of section 2.2.
+* Arcs through the SRAM macros rest on the macros' typical-only Liberty and
+  are estimates at both corners.
+* The LEF has CLASS BLOCK and no SYMMETRY, so the block is placed in R0 only
+  (section 5). M1 to M6 are obstructed over the whole block. On M7 the
+  obstructions cover only the block's own metal (signal routes, the power
+  stacks and any cell that draws on M7), which leaves the reserved tracks
+  open. M8 has one obstruction over the whole block, because its straps of
+  both nets close it. VDD and VSS are pins on M9, and M9 has no
+  obstruction.
+* The SDC views are the mode constraints written out on the final database.
+  Their port delays refer to the clock pin of the register whose arrival is
+  nearest the mean of section 2.2 (``-reference_pin``), so they hold only
+  with the block's own netlist and SPEF.
+
+8.3 DRC markers
+---------------
+
+The sign-off runs the flow's KLayout deck on the GDS and holds the GDS to the
+database. It judges every rule except those that stock ASAP7 blocks also
+break. The deck ran on 68 of the die's 336 windows of 10 um, so the counts
+below cover those windows only.
+
+Run 07 failed this check. The deck found 17,473 markers in five judged rules,
+and 10 wires, vias or pins of the database are missing from the GDS. Its ECO
+stage wrote the database after extraction, which drops the router's patches,
+and the ECO script no longer does so. The judged markers are counted by rule
+in the following table.
+
+========== ======= ====================================
+Rule       Markers Check
+========== ======= ====================================
+V1.M2.EN.2  16,447 V1 enclosure by M2 on one side
+M3.S.6         890 M3 corner-to-corner spacing
+M2.S.6         119 M2 corner-to-corner spacing
+V1.S.3          16 V1 corner-to-corner spacing
+M2.S.2           1 M2 spacing beside an edge over 36 nm
+========== ======= ====================================
+
+The markers in the rules that are not judged (``drc_stock_markers``) number
+22,014 in run 07, in 16 rules. They are counted by rule in the following
+table.
+
+=============== ======= ========================================
+Rule            Markers Check
+=============== ======= ========================================
+V4.M5.AUX.2       8,122 V4 not exactly as wide as the M5 wire
+V2.M3.AUX.2       3,904 V2 not exactly as wide as the M3 wire
+M1.S.2            2,758 M1 spacing beside an edge over 36 nm
+LIG.S.4-5         2,680 LIG spacing between short edges
+V6.M7.AUX.2       1,302 V6 not exactly as wide as the M7 wire
+V7.M8.AUX.2       1,302 V7 not exactly as wide as the M8 wire
+V5.M6.AUX.2         903 V5 not exactly as wide as the M6 wire
+V1.S.4              585 V1 corner-to-corner spacing
+M1.S.6              130 M1 corner-to-corner spacing
+M4.S.3              123 M4 tip-to-tip spacing on adjacent tracks
+V0.S.1               74 V0 spacing
+M4.S.4               47 M4 tip-to-tip spacing on adjacent tracks
+GATE.ACTIVE.S.4      39 gate to active spacing
+M4.S.5               26 M4 parallel run on adjacent tracks
+GATE.S.1             11 gate pitch
+LIG.LISD.S.7          8 LISD to LIG corner-to-corner spacing
+=============== ======= ========================================
+
+Every V6.M7.AUX.2 marker (1,302) and every V7.M8.AUX.2 marker (1,302) lies on
+an M7 landing of the M6 to M8 power stacks, where the vias are narrower than
+the 0.096 um landing and the M8 strap (section 5). The SoC's own DRC will show
+the same markers in the block's GDS.
 
 9 Reference model
 =================
