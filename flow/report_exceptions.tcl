@@ -56,7 +56,7 @@ set scopes [list \
         {working_copy synchronizer reset_synchronizer} 1 \
     core_to_fabric func  {set_max_delay set_false_path} {clock clk}     {clock hclk}    \
         {synchronizer report_flag} 1 \
-    scan_crossing  func  {set_false_path}               {clock hclk}    {pin SI}        \
+    scan_crossing  func  {set_max_delay set_false_path} {clock hclk}    {pin SI}        \
         {scan_input} 1 \
     fabric_data    func  {set_max_delay set_false_path} {clock hclk}    {pin}           \
         {working_copy synchronizer reset_synchronizer} 1 \
@@ -88,20 +88,29 @@ proc endpoint_class {name} {
 
 set exception_commands {set_max_delay set_min_delay set_false_path set_multicycle_path set_clock_groups set_disable_timing}
 
-# Statements with their file and line, following every sourced file
+# Statements with their file and line, following every sourced file and
+# the body of every if. Other blocks that hold an exception stop the report.
 proc sdc_statements {file} {
-    set statements {}
     set handle [open $file]
     set lines [split [read $handle] \n]
     close $handle
+    return [line_statements $file $lines 0]
+}
+
+proc line_statements {file lines base} {
+    set statements {}
     set text ""
     for {set index 0} {$index < [llength $lines]} {incr index} {
         set line [lindex $lines $index]
         if {$text eq ""} {
-            set first [expr {$index + 1}]
+            set first [expr {$base + $index + 1}]
         }
-        append text [string trimright $line \\] " "
-        if {[string index $line end] eq "\\" || ![info complete $text]} {
+        if {[string index $line end] eq "\\"} {
+            append text [string trimright $line \\] " "
+            continue
+        }
+        append text $line \n
+        if {![info complete $text]} {
             continue
         }
         set text [string trim $text]
@@ -109,8 +118,14 @@ proc sdc_statements {file} {
             set target [string map [list {[info script]} $file] $target]
             set target [file normalize [subst $target]]
             lappend statements {*}[sdc_statements $target]
+        } elseif {[string match "if *" $text] && [llength $text] == 3} {
+            lappend statements {*}[line_statements $file [split [lindex $text 2] \n] [expr {$first - 1}]]
         } elseif {$text ne "" && [string index $text 0] ne "#"} {
-            lappend statements [list $file $first $text]
+            if {![regexp {^(set_\w+|create_\w+|set|source)\s} $text]
+                && [regexp {set_(max_delay|min_delay|false_path|multicycle_path|clock_groups|disable_timing)} $text]} {
+                error "[file tail $file]:$first holds an exception inside a block this report does not read"
+            }
+            lappend statements [list $file $first [string map {\n " "} $text]]
         }
         set text ""
     }
