@@ -365,8 +365,9 @@ def test_generator_is_deterministic():
 def test_committed_vectors_are_current():
     names = case_names()
     generated = fresh("regen_check")
-    committed = sorted(p.name for p in CASES.iterdir() if p.is_dir())
-    assert committed == sorted(names), "case directories differ from cases.json"
+    # Other checks keep their bad inputs beside the vectors
+    committed = sorted(p.name for p in CASES.iterdir() if p.is_dir() and any(p.glob("*.hex")))
+    assert committed == sorted(names), "vector directories differ from cases.json"
     assert differences(generated, CASES, names) == [], "stale vectors, rerun gen_vectors.py"
 
 

@@ -18,12 +18,15 @@ Run Stage reached              Commit         WNS (ps) TNS (ps)   Hold     Overf
 03  placement and repair       9e7a6bd        +18.9    0          -14.3    0        --    5,296 (b)   03_placement.rst
 04  GDS and full sign-off      a1c7b91 (c)    +19.0    0          +4.6     0        0 (d) 6,579       04_first_route.rst
 05  GDS and full sign-off      b633474        +22.6    0          +7.4 (e) 0        0     6,749       05_second_route.rst
+06  GDS and full sign-off      4083565        +22.4    0          +7.4     0        0     6,750       06_shift_hold.rst
+07  GDS and full sign-off      5003313        +29.2    0          +10.7    0        (f)   6,768       07_closure.rst
 === ========================== ============== ======== ========== ======== ======== ===== =========== =========================
 
 Notes: (a) the scripts before the legalization fix. (b) synthesized area,
 utilization 54.3% after repair. (c) the scripts before the fixes that the
 run called for. (d) router: 2 M4 spacing markers. (e) in ``func``; ``shift`` misses hold by
-39.7 ps on five scan input paths.
+39.7 ps on five scan input paths. (f) 16,334 M2 min-area markers and more,
+from router patches lost in the ECO stage.
 Runs 01 to 03 are unplaced or placed estimates. Run 03's hold is with ideal
 clocks. Runs 04 and 05 are signoff's figures on extracted parasitics.
 
