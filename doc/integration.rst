@@ -16,9 +16,9 @@ has no hardened partitions inside, so its timing views describe it
 completely. The ports, registers and behaviour are specified in the Diffa-CAE
 interface specification, and the implementation in the Diffa-CAE plan.
 
-Figures in these notes come from the sign-off of run 07 (``make signoff``),
-unless another run is named. The size of the block is given in the following
-table.
+Figures in these notes come from the sign-off of run 08 (``make signoff``
+from a clean checkout of commit 077234b), unless another run is named. The
+size of the block is given in the following table.
 
 =============== =============================================================
 Item            Value
@@ -26,7 +26,7 @@ Item            Value
 Die             201.960 x 151.470 um, fixed at RTL freeze
 Core            197.640 x 147.150 um, 2.160 um inside the die on every side
 Macros          eight, 9,799 um2, in one row along the north core edge
-Standard cells  45,717 placed, 57.3% utilization with the macros (run 07)
+Standard cells  45,717 placed, 57.3% utilization with the macros (run 08)
 =============== =============================================================
 
 2 Clocks
@@ -60,7 +60,7 @@ its registers, from the clock port, on the routed and extracted block
 arrival, and the Liberty views hold it in their arcs. The SoC's clock tree
 must balance each clock pin of the block as a sink with this delay, so that
 the SoC's registers at the other end of each port see the same edge. The
-figures of run 07 in ``func`` are given in the following table, with the
+figures of run 08 in ``func`` are given in the following table, with the
 number of port registers of each clock and the largest deviation of their
 arrival from the mean at SS.
 
@@ -68,11 +68,11 @@ arrival from the mean at SS.
 Clock SS (ns) TT (ns) FF (ns) Port registers Largest deviation at SS (ps)
 ===== ======= ======= ======= ============== ============================
 clk     0.316   0.234   0.187            571                         14.4
-hclk    0.196   0.146   0.118            847                          5.4
+hclk    0.196   0.146   0.118            847                          4.9
 ===== ======= ======= ======= ============== ============================
 
 SS is 0.63 V at 100 C, TT 0.70 V at 25 C and FF 0.77 V at 0 C.
-In ``shift`` the arrivals of run 07 are the same within 0.1 ps.
+In ``shift`` the arrivals of run 08 are the same within 0.1 ps.
 
 3 Resets
 ========
@@ -234,7 +234,7 @@ M5 straps above them.
 6.2 Current and IR drop
 -----------------------
 
-The power of run 07 is 80.2 mW, from the workload run of the testbench on
+The power of run 08 is 80.2 mW, from the workload run of the testbench on
 the final netlist in ``func`` at TT (0.70 V, 25 C). It contains 66.7 mW of the
 eight macros, which is their abstract Liberty power plus 10 mW per
 fakeram7_256x256, 6 mW per fakeram_256x128 and 3 mW per fakeram7_256x32, so
@@ -242,37 +242,43 @@ the power and the IR drop are estimates. The static IR drop is analysed at
 0.70 V with this power, fed from the block's nine M9 pin straps per net as
 ideal supplies, so it covers the drop inside the block only. The figures
 per rail are given in the following table. The current is the power divided
-by the supply, and the drop is also given as a share of 0.70 V.
-The worst point of each rail is given by the instance there and its position.
+by the supply. The worst point of each rail is given by the instance there
+and its position.
 
-==== ========== ========== ========= =========== ==================================
-Rail mA, 0.70 V mA, 0.63 V Drop (mV) % of 0.70 V Worst point (um)
-==== ========== ========== ========= =========== ==================================
-VDD       114.6      127.4      18.1        2.58 u_guide0 macro (6.3, 128.4)
-VSS       114.6      127.4       6.6        0.94 macro_clock_buffer_7 (21.8, 106.4)
-==== ========== ========== ========= =========== ==================================
+==== ============ ========= =========== ==================================
+Rail Current (mA) Drop (mV) % of 0.70 V Worst point (um)
+==== ============ ========= =========== ==================================
+VDD         114.6      18.1        2.58 u_guide0 macro (6.3, 128.4)
+VSS         114.6       6.6        0.94 macro_clock_buffer_7 (21.8, 106.4)
+==== ============ ========= =========== ==================================
+
+No drop was analysed at SS. Scaled from TT, the switching current falls
+with the supply and the leakage rises about seven times, which puts the
+VDD drop at about 18 mV, or 2.9% of 0.63 V. This scaling is an estimate and
+not a sign-off figure.
 
 6.3 Share of the IR budget
 --------------------------
 
 Static IR drop is at most 3% per rail. In the SoC the drop of its own grid
 down to the block's M9 pins adds to the block's figure, so the SoC's grid
-must hold its drop to the share in the following table (run 07). The share at
-0.63 V is the one to design for, because SS is the specification's operating
-point.
+must hold its drop to the share in the following table (run 08, at TT as
+analysed). On VDD the share left is small, and at SS by the scaling above it
+is about 0.1%. The SoC should therefore feed the block's M9 straps directly
+from its bumps or from a strap mesh that adds almost no drop.
 
-==== =============== ===================
-Rail Left at 0.70 V  Left at 0.63 V (SS)
-==== =============== ===================
-VDD  0.42% (2.9 mV)  0.13% (0.8 mV)
-VSS  2.06% (14.4 mV) 1.96% (12.3 mV)
-==== =============== ===================
+==== ================
+Rail Left at 0.70 V
+==== ================
+VDD  0.42% (2.9 mV)
+VSS  2.06% (14.4 mV)
+==== ================
 
 7 Scan
 ======
 
 The block is full scan, with 6,510 scan flip-flops in 16 chains. The chains
-of run 07 are listed in the following table.
+of run 08 are listed in the following table.
 
 ======= ===== ============== =======================
 Chains  Flops Lockup latches Domains along the chain
@@ -350,7 +356,7 @@ View                        Written by        Read back
 ``diffa_cae_shift.sdc``     ``views_sdc.tcl`` the same in ``shift``
 =========================== ================= ================================
 
-All nine views of run 07 passed their read-back. The reference model is handed
+All nine views of run 08 passed their read-back. The reference model is handed
 over as ``model/diffa_model.py`` (section 9).
 
 8.2 Notes on the views
@@ -381,48 +387,33 @@ over as ``model/diffa_model.py`` (section 9).
 
 The sign-off runs the flow's KLayout deck on the GDS and holds the GDS to the
 database. It judges every rule except those that stock ASAP7 blocks also
-break. The deck ran on 68 of the die's 336 windows of 10 um, so the counts
-below cover those windows only.
+break. The deck ran its 258 rules on 68 of the die's 336 windows of 10 um, so
+the counts below cover those windows only.
 
-Run 07 failed this check. The deck found 17,473 markers in five judged rules,
-and 10 wires, vias or pins of the database are missing from the GDS. Its ECO
-stage wrote the database after extraction, which drops the router's patches,
-and the ECO script no longer does so. The judged markers are counted by rule
-in the following table.
-
-========== ======= ====================================
-Rule       Markers Check
-========== ======= ====================================
-V1.M2.EN.2  16,447 V1 enclosure by M2 on one side
-M3.S.6         890 M3 corner-to-corner spacing
-M2.S.6         119 M2 corner-to-corner spacing
-V1.S.3          16 V1 corner-to-corner spacing
-M2.S.2           1 M2 spacing beside an edge over 36 nm
-========== ======= ====================================
-
-The markers in the rules that are not judged (``drc_stock_markers``) number
-22,014 in run 07, in 16 rules. They are counted by rule in the following
-table.
+Run 08 passed this check. No judged rule has a marker, and no wire, via or
+pin of the database is missing from the GDS. The markers in the rules that
+are not judged (``drc_stock_markers``) number 21,976 in run 08, in 16 rules.
+They are counted by rule in the following table.
 
 =============== ======= ========================================
 Rule            Markers Check
 =============== ======= ========================================
 V4.M5.AUX.2       8,122 V4 not exactly as wide as the M5 wire
 V2.M3.AUX.2       3,904 V2 not exactly as wide as the M3 wire
-M1.S.2            2,758 M1 spacing beside an edge over 36 nm
+M1.S.2            2,759 M1 spacing beside an edge over 36 nm
 LIG.S.4-5         2,680 LIG spacing between short edges
 V6.M7.AUX.2       1,302 V6 not exactly as wide as the M7 wire
 V7.M8.AUX.2       1,302 V7 not exactly as wide as the M8 wire
-V5.M6.AUX.2         903 V5 not exactly as wide as the M6 wire
-V1.S.4              585 V1 corner-to-corner spacing
-M1.S.6              130 M1 corner-to-corner spacing
-M4.S.3              123 M4 tip-to-tip spacing on adjacent tracks
+V5.M6.AUX.2         904 V5 not exactly as wide as the M6 wire
+V1.S.4              518 V1 corner-to-corner spacing
+M4.S.5              216 M4 parallel run on adjacent tracks
+M1.S.6              127 M1 corner-to-corner spacing
 V0.S.1               74 V0 spacing
-M4.S.4               47 M4 tip-to-tip spacing on adjacent tracks
 GATE.ACTIVE.S.4      39 gate to active spacing
-M4.S.5               26 M4 parallel run on adjacent tracks
 GATE.S.1             11 gate pitch
 LIG.LISD.S.7          8 LISD to LIG corner-to-corner spacing
+M4.S.3                7 M4 tip-to-tip spacing on adjacent tracks
+M4.S.4                3 M4 tip-to-tip spacing on adjacent tracks
 =============== ======= ========================================
 
 Every V6.M7.AUX.2 marker (1,302) and every V7.M8.AUX.2 marker (1,302) lies on
