@@ -11,8 +11,8 @@ clean checkout of commit 077234b with an emptied build folder, 8 threads and
 8 sign-off jobs, then ``signoff run signoff/diffa_cae.toml --record`` and
 ``signoff run signoff/diffa_cae.toml --release`` on the same database, 12
 jobs each. Commit 077234b is release 1.0. The commits after it change only
-documents, run records, report scripts and CI targets, and no input of the
-flow or of the sign-off.
+documents, run records, report scripts, tests and CI targets, and no input
+of the flow or of the sign-off checks other than record.
 
 1 Verdicts
 ==========

@@ -22,7 +22,7 @@ the south edge.
 a clean checkout of that commit, then `signoff run signoff/diffa_cae.toml
 --record` and `--release` on the same database, gave the verdicts below.
 The commits after 077234b change only documents, run records, report
-scripts and CI targets. See [runs/08_release.rst](runs/08_release.rst) and
+scripts, tests and CI targets, none of them an input of the flow. See [runs/08_release.rst](runs/08_release.rst) and
 the table of runs in [runs/index.rst](runs/index.rst).
 
 | Run | Verdict |
