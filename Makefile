@@ -22,7 +22,7 @@ OPENROAD     := openroad -no_init -no_splash -threads $(THREADS) -exit
 export FLOW_HOME PLATFORM_DIR LIB_DIR SYNTH_DIR PNR_DIR NETLIST SDC THREADS
 
 .PHONY: all synth libs floorplan scan tapcell pdn reserve place repair \
-        congestion image check-floorplan timing-reports pin-map pin-map-selftest ci clean-pnr FORCE \
+        congestion image check-floorplan timing-reports ir-map ir-trial ir-typical pin-map pin-map-selftest ci clean-pnr FORCE \
         model-test vectors function hold-probe xcheck scan-sim early signoff picture
 .DELETE_ON_ERROR:
 
@@ -105,7 +105,7 @@ libs: $(LIB_COPIES) $(MACRO_COPIES)
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/setup.tcl flow/floorplan.tcl $(LIB_COPIES) $(MACRO_COPIES)
 SCAN_INPUTS      := $(PNR_DIR)/floorplan.odb flow/setup.tcl flow/scan_swap.tcl
 TAPCELL_INPUTS   := $(PNR_DIR)/scan.odb flow/setup.tcl flow/tapcell.tcl
-PDN_INPUTS       := $(PNR_DIR)/tapcell.odb flow/setup.tcl flow/pdn.tcl
+PDN_INPUTS       := $(PNR_DIR)/tapcell.odb flow/setup.tcl flow/pdn.tcl flow/pdn_grid.tcl
 RESERVE_INPUTS   := $(PNR_DIR)/pdn.odb flow/setup.tcl flow/m7_reserve.tcl
 PLACE_INPUTS     := $(PNR_DIR)/reserve.odb $(SDC) flow/setup.tcl flow/place.tcl
 REPAIR_INPUTS    := $(PNR_DIR)/place.odb $(SDC) flow/setup.tcl flow/repair.tcl
@@ -202,6 +202,28 @@ timing-reports:
 	SLEW_DB=$(FINAL_DIR)/diffa_cae.odb SLEW_SPEF=$(FINAL_DIR)/diffa_cae.spef \
 	    $(OPENROAD) flow/report_clock_slew.tcl 2>&1 | tee $(REPORT_DIR)/clock_slew.log
 
+# Static drop of both rails as a picture, from the ir folder of a sign-off
+# run at the corner whose supply IR_VOLTS gives
+IR_DIR       ?= $(BUILD)/signoff/full/ir
+IR_VOLTS     ?= 0.63
+
+ir-map:
+	@mkdir -p $(REPORT_DIR)
+	python3 flow/ir_map.py $(IR_DIR) $(FINAL_DIR)/diffa_cae.def $(REPORT_DIR)/ir_map.png \
+	    --volts $(IR_VOLTS)
+
+# Drop of the grid in IR_GRID rebuilt on a placed or routed database, with
+# the cell power of a sign-off run. An estimate for comparing grids.
+IR_DB        ?= $(FINAL_DIR)/diffa_cae.odb
+IR_POWER     ?= $(BUILD)/signoff/full/power/instances.tsv
+IR_GRID      ?= flow/pdn_grid.tcl
+IR_OUT       ?= $(REPORT_DIR)/ir_trial
+
+ir-trial:
+	IR_DB=$(IR_DB) IR_POWER=$(IR_POWER) IR_GRID=$(IR_GRID) IR_VOLTS=$(IR_VOLTS) IR_OUT=$(IR_OUT) \
+	    $(OPENROAD) flow/ir_trial.tcl 2>&1 | tee $(IR_OUT).log
+	python3 flow/ir_map.py $(IR_OUT) $(IR_OUT)/grid.def $(IR_OUT).png --volts $(IR_VOLTS)
+
 # Placed design and the first floorplan against the floorplan and scan
 # targets. DESIGN may also name a DEF.
 DESIGN       ?= $(PNR_DIR)/place.odb
@@ -252,7 +274,12 @@ signoff: gds
 	    --chains $(PNR_DIR)/scan_chains.txt || status=1; \
 	python3 tests/xcheck/xcheck.py --netlist $(NETLIST) || status=1; \
 	$(MAKE) views || status=1; \
+	$(MAKE) ir-typical || status=1; \
 	exit $$status
+
+# Power and drop at TT beside the sign-off's at SS, for the integration notes
+ir-typical:
+	$(SIGNOFF) --only power,ir -D ir_corner=TT -j 4 --out $(BUILD)/signoff/ir_tt -v
 
 # Continuous integration: model, bench, coverage and mutants, the four-state
 # check, the flow through placement and repair, the floorplan check and the

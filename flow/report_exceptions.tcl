@@ -414,7 +414,9 @@ foreach constant $constants {
     puts [format "%-19s %-22s %-24s  %s" set_case_analysis "" [file tail $file]:$line [string trim [string range $text 17 end]]]
 }
 puts ""
-puts [format "Exceptions           %6d" [llength $exceptions]]
+puts [format "Path exceptions      %6d" [llength $exceptions]]
+puts [format "Case analysis        %6d" [llength $constants]]
+puts [format "Exceptions           %6d  (both kinds)" [expr {[llength $exceptions] + [llength $constants]}]]
 puts [format "Excepted endpoints   %6d  (sum over exceptions)" $excepted]
 puts [format "Timed endpoints      %6d" [dict size $timed]]
 puts ""

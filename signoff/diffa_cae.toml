@@ -7,8 +7,9 @@ design   = "design.json"
 patience = 3
 
 [vars]
-final = "build/final"
-synth = "build/synth"
+final     = "build/final"
+synth     = "build/synth"
+ir_corner = "SS"
 
 [files]
 synth = "$synth/diffa_cae.v"
@@ -59,6 +60,12 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 
 [power]
 workload = "test=workload"
+corner   = "$ir_corner"
+
+# The block keeps half of the 3% IR budget, and the SoC grid the other half
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.5
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
