@@ -16,8 +16,9 @@ has no hardened partitions inside, so its timing views describe it
 completely. The ports, registers and behaviour are specified in the Diffa-CAE
 interface specification, and the implementation in the Diffa-CAE plan.
 
-Figures in these notes come from the sign-off of run 08 (``make signoff``
-from a clean checkout of commit 077234b), unless another run is named. The
+Figures in these notes come from the sign-off of run 09, release 1.1
+(``make signoff`` from a clean checkout of commit 2655679), unless another
+run is named. The
 size of the block is given in the following table.
 
 =============== =============================================================
@@ -26,7 +27,7 @@ Item            Value
 Die             201.960 x 151.470 um, fixed at RTL freeze
 Core            197.640 x 147.150 um, 2.160 um inside the die on every side
 Macros          eight, 9,799 um2, in one row along the north core edge
-Standard cells  45,717 placed, 57.3% utilization with the macros (run 08)
+Standard cells  45,717 placed, 57.3% utilization with the macros (run 09)
 =============== =============================================================
 
 2 Clocks
@@ -60,19 +61,19 @@ its registers, from the clock port, on the routed and extracted block
 arrival, and the Liberty views hold it in their arcs. The SoC's clock tree
 must balance each clock pin of the block as a sink with this delay, so that
 the SoC's registers at the other end of each port see the same edge. The
-figures of run 08 in ``func`` are given in the following table, with the
+figures of run 09 in ``func`` are given in the following table, with the
 number of port registers of each clock and the largest deviation of their
 arrival from the mean at SS.
 
 ===== ======= ======= ======= ============== ============================
 Clock SS (ns) TT (ns) FF (ns) Port registers Largest deviation at SS (ps)
 ===== ======= ======= ======= ============== ============================
-clk     0.316   0.234   0.187            571                         14.4
-hclk    0.196   0.146   0.118            847                          4.9
+clk     0.317   0.234   0.187            571                         12.4
+hclk    0.197   0.147   0.119            847                          5.6
 ===== ======= ======= ======= ============== ============================
 
 SS is 0.63 V at 100 C, TT 0.70 V at 25 C and FF 0.77 V at 0 C.
-In ``shift`` the arrivals of run 08 are the same within 0.1 ps.
+In ``shift`` the arrivals of run 09 are the same within 0.1 ps.
 
 3 Resets
 ========
@@ -226,59 +227,90 @@ block's own shapes only, so the reserved tracks are open to the SoC router.
 
 The supply pins are VDD and VSS, drawn as the block's M9 straps and listed
 in section 4.1. M9 is left open in the LEF so that the SoC's M9 straps can
-join them. Inside the block the grid consists of the M1 and M2 rails, M5 and
-M6 straps, and M8 and M9 straps. M7 has no straps, and M6 joins M8 by via
-stacks under the rule of section 5. The macros' supply straps on M4 join the
-M5 straps above them.
+join them. The straps are 1.6 um wide and stand in VSS and VDD pairs, 1.2 um
+apart, every 21.6 um. The first pair is centred over the guide macros, with
+VSS at x = 4.94 um and VDD at x = 7.74 um (strap centres). There are 9 VDD
+straps, the last at x = 180.54 um, and 10 VSS straps, the last at
+x = 199.34 um, from y = 2.151 um to 149.319 um. The VSS strap at 199.34 um
+lies beyond the end of the M6 straps and serves only as a pin.
+
+Release 1.0 had its straps half a pitch apart, VSS at 7.16 + 21.6 n um and
+VDD at 17.96 + 21.6 n um, 9 of each. Release 1.1 moves them to the pairs
+above, so the SoC's connection to the block's M9 pins must follow the new
+positions. Signal pins did not move.
+
+Inside the block the grid consists of the M1 and M2 rails, M5 straps
+(0.12 um, every 5.4 um per net), M6 straps (0.544 um) with M8 straps
+(1.0 um) above them, and the M9 straps. M7 has no straps. M6 joins M8 by
+via stacks under the rule of section 5, six at each crossing of an M8 strap
+with an M9 strap of its net, seven cuts per via level. The macros' supply
+bars on M4 join the M5 straps above them.
 
 6.2 Current and IR drop
 -----------------------
 
-The power of run 08 is 80.2 mW, from the workload run of the testbench on
-the final netlist in ``func`` at TT (0.70 V, 25 C). It contains 66.7 mW of the
-eight macros, which is their abstract Liberty power plus 10 mW per
-fakeram7_256x256, 6 mW per fakeram_256x128 and 3 mW per fakeram7_256x32, so
-the power and the IR drop are estimates. The static IR drop is analysed at
-0.70 V with this power, fed from the block's nine M9 pin straps per net as
-ideal supplies, so it covers the drop inside the block only. The figures
-per rail are given in the following table. The current is the power divided
-by the supply. The worst point of each rail is given by the instance there
-and its position.
+The static IR drop is judged by the sign-off at SS (0.63 V, 100 C), with
+the power of the workload run of the testbench on the final netlist in
+``func``, fed from the block's M9 pin straps as ideal supplies. It covers
+the drop inside the block only. The TT figures come from a run of the same
+check at TT (``make ir-typical``). The figures of run 09 (release 1.1) are
+given in the following table. The current is the power divided by the
+supply, and the worst point of each rail is given by the instance there and
+its position.
 
-==== ============ ========= =========== ==================================
-Rail Current (mA) Drop (mV) % of 0.70 V Worst point (um)
-==== ============ ========= =========== ==================================
-VDD         114.6      18.1        2.58 u_guide0 macro (6.3, 128.4)
-VSS         114.6       6.6        0.94 macro_clock_buffer_7 (21.8, 106.4)
-==== ============ ========= =========== ==================================
+==== ====== ========== ============ ========= ======= ==================================
+Rail Corner Power (mW) Current (mA) Drop (mV) % of    Worst point (um)
+                                              supply
+==== ====== ========== ============ ========= ======= ==================================
+VDD  SS          78.6        124.7      4.11    0.65 ``u_rev_side0`` VDD pin (27.6, 128.4)
+VSS  SS          78.6        124.7      5.16    0.82 ``u_colstate1`` VSS pin (183.2, 107.2)
+VDD  TT          80.3        114.7      4.27    0.61 macro clock buffer (21.8, 148.8)
+VSS  TT          80.3        114.7      4.73    0.68 macro clock buffer (21.8, 106.4)
+==== ====== ========== ============ ========= ======= ==================================
 
-No drop was analysed at SS. Scaled from TT, the switching current falls
-with the supply and the leakage rises about seven times, which puts the
-VDD drop at about 18 mV, or 2.9% of 0.63 V. This scaling is an estimate and
-not a sign-off figure.
+The macros draw 66.7 mW of this power, and the IR figures assume what the
+following table gives for each macro class. The abstract Liberty of every
+class states about the same power, almost all of it internal power on the
+clock pin, and the sign-off adds the specification's estimate to it. The
+Liberty models are typical only and serve SS too, so every figure of this
+section is an estimate.
+
+================= ===== =============== ================== ==============
+Macro class       Count Liberty (mW)    Specification (mW) Total per
+                                                           macro (mW)
+================= ===== =============== ================== ==============
+fakeram7_256x256      2 2.86            10.0               12.86
+fakeram_256x128       2 2.83            6.0                8.83
+fakeram7_256x32       4 2.82            3.0                5.82
+================= ===== =============== ================== ==============
+
+The drop at a macro is the drop at its supply pins, which the solver joins
+as one terminal. The macros of release 1.1 read 3.4 to 4.1 mV on VDD and
+3.8 to 5.2 mV on VSS at SS.
 
 6.3 Share of the IR budget
 --------------------------
 
 Static IR drop is at most 3% per rail. In the SoC the drop of its own grid
-down to the block's M9 pins adds to the block's figure, so the SoC's grid
-must hold its drop to the share in the following table (run 08, at TT as
-analysed). On VDD the share left is small, and at SS by the scaling above it
-is about 0.1%. The SoC should therefore feed the block's M9 straps directly
-from its bumps or from a strap mesh that adds almost no drop.
+down to the block's M9 pins adds to the block's figure. The block keeps at
+most half (1.5%, a goal of the sign-off configuration), and the SoC's grid
+must hold its drop to the share in the following table (run 09).
 
-==== ================
-Rail Left at 0.70 V
-==== ================
-VDD  0.42% (2.9 mV)
-VSS  2.06% (14.4 mV)
-==== ================
+==== ==================== ====================
+Rail Left at SS (0.63 V)  Left at TT (0.70 V)
+==== ==================== ====================
+VDD  2.35% (14.8 mV)      2.39% (16.7 mV)
+VSS  2.18% (13.7 mV)      2.32% (16.3 mV)
+==== ==================== ====================
+
+Release 1.0 left the SoC 0.42% on VDD at TT and nothing at SS, where its
+VDD drop was 3.19%.
 
 7 Scan
 ======
 
 The block is full scan, with 6,510 scan flip-flops in 16 chains. The chains
-of run 08 are listed in the following table.
+of run 09 are listed in the following table.
 
 ======= ===== ============== =======================
 Chains  Flops Lockup latches Domains along the chain
@@ -356,7 +388,7 @@ View                        Written by        Read back
 ``diffa_cae_shift.sdc``     ``views_sdc.tcl`` the same in ``shift``
 =========================== ================= ================================
 
-All nine views of run 08 passed their read-back. The reference model is handed
+All nine views of run 09 passed their read-back. The reference model is handed
 over as ``model/diffa_model.py`` (section 9).
 
 8.2 Notes on the views
@@ -390,35 +422,38 @@ database. It judges every rule except those that stock ASAP7 blocks also
 break. The deck ran its 258 rules on 68 of the die's 336 windows of 10 um, so
 the counts below cover those windows only.
 
-Run 08 passed this check. No judged rule has a marker, and no wire, via or
+Run 09 passed this check. No judged rule has a marker, and no wire, via or
 pin of the database is missing from the GDS. The markers in the rules that
-are not judged (``drc_stock_markers``) number 21,976 in run 08, in 16 rules.
+are not judged (``drc_stock_markers``) number 34,307 in run 09, in 16 rules.
 They are counted by rule in the following table.
 
 =============== ======= ========================================
 Rule            Markers Check
 =============== ======= ========================================
 V4.M5.AUX.2       8,122 V4 not exactly as wide as the M5 wire
+V5.M6.AUX.2       6,736 V5 not exactly as wide as the M6 wire
+V6.M7.AUX.2       4,550 V6 not exactly as wide as the M7 wire
+V7.M8.AUX.2       4,550 V7 not exactly as wide as the M8 wire
 V2.M3.AUX.2       3,904 V2 not exactly as wide as the M3 wire
 M1.S.2            2,759 M1 spacing beside an edge over 36 nm
 LIG.S.4-5         2,680 LIG spacing between short edges
-V6.M7.AUX.2       1,302 V6 not exactly as wide as the M7 wire
-V7.M8.AUX.2       1,302 V7 not exactly as wide as the M8 wire
-V5.M6.AUX.2         904 V5 not exactly as wide as the M6 wire
-V1.S.4              518 V1 corner-to-corner spacing
-M4.S.5              216 M4 parallel run on adjacent tracks
-M1.S.6              127 M1 corner-to-corner spacing
+V1.S.4              495 V1 corner-to-corner spacing
+M4.S.5              232 M4 parallel run on adjacent tracks
+M1.S.6              131 M1 corner-to-corner spacing
 V0.S.1               74 V0 spacing
 GATE.ACTIVE.S.4      39 gate to active spacing
 GATE.S.1             11 gate pitch
+M4.S.3               10 M4 tip-to-tip spacing on adjacent tracks
 LIG.LISD.S.7          8 LISD to LIG corner-to-corner spacing
-M4.S.3                7 M4 tip-to-tip spacing on adjacent tracks
-M4.S.4                3 M4 tip-to-tip spacing on adjacent tracks
+M4.S.4                6 M4 tip-to-tip spacing on adjacent tracks
 =============== ======= ========================================
 
-Every V6.M7.AUX.2 marker (1,302) and every V7.M8.AUX.2 marker (1,302) lies on
+Every V6.M7.AUX.2 marker (4,550) and every V7.M8.AUX.2 marker (4,550) lies on
 an M7 landing of the M6 to M8 power stacks, where the vias are narrower than
-the 0.096 um landing and the M8 strap (section 5). The SoC's own DRC will show
+the 0.096 um landing and the M8 strap (section 5). The V5.M6.AUX.2 markers
+lie where the 0.12 um M5 straps meet the 0.544 um M6 straps. Release 1.0
+had 1,302, 1,302 and 904 of these, with 4 stacks of 3 cuts at each crossing
+and 0.288 um M6 straps. The SoC's own DRC will show
 the same markers in the block's GDS.
 
 9 Reference model

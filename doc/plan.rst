@@ -464,9 +464,22 @@ centred between them. Inside that window the M7 metal is drawn on the two
 free tracks at the 32 nm minimum width, because the M7 width table allows
 nothing between 32 and 160 nm and wider wires need 72 nm of spacing.
 
-Static IR drop is at most 3% per rail. The analysis uses 10 mW per
-fakeram7_256x256, 6 mW per fakeram_256x128 and 3 mW per fakeram7_256x32 at
-1 GHz (44 mW for the eight), which are estimates on abstract models, and the
+The M9 straps stand in VDD and VSS pairs, 1.6 um wide and 1.2 um apart,
+every 21.6 um, with the first pair centred over the guide macros. Each
+column of 256x32 macros therefore has both rails directly above it, and the
+larger macros have at least one pair over them. Current rises from M6 to M8
+only under an M9 strap of its own net, because pdngen trims each M8 strap
+to the span of its net's M9 straps. A macro far from a strap of one net
+would drive that net's current sideways on M6, which is what set the VDD
+drop of release 1.0. The M6 straps are 0.544 um, the widest of the
+technology's width table, so that each stack has seven cuts per via level,
+and six stacks sit at each crossing of an M8 and an M9 strap of one net.
+
+Static IR drop is at most 3% per rail, and the block keeps at most half of
+it at SS and TT, which leaves the other half to the SoC's grid. The
+analysis uses 10 mW per fakeram7_256x256, 6 mW per fakeram_256x128 and
+3 mW per fakeram7_256x32 at 1 GHz (44 mW for the eight), which are
+estimates on abstract models, added to the macros' Liberty power, and the
 logic's activity from the testbench's workload run.
 
 7 Timing budgets

@@ -21,6 +21,7 @@ Run Stage reached              Commit         WNS (ps) TNS (ps)   Hold     Overf
 06  GDS and full sign-off      4083565        +22.4    0          +7.4     0        0     6,750       06_shift_hold.rst
 07  GDS and full sign-off      5003313        +29.2    0          +10.7    0        (f)   6,768       07_closure.rst
 08  release, signed off        077234b        +27.2    0          +10.8    0        0     6,768       08_release.rst
+09  release 1.1, signed off    2655679        +23.8    0          +11.0    0        0     6,768       09_power_grid.rst
 === ========================== ============== ======== ========== ======== ======== ===== =========== =========================
 
 Notes: (a) the scripts before the legalization fix. (b) synthesized area,
@@ -29,8 +30,9 @@ run called for. (d) router: 2 M4 spacing markers. (e) in ``func``; ``shift`` mis
 39.7 ps on five scan input paths. (f) 16,334 M2 min-area markers and more,
 from router patches lost in the ECO stage.
 Runs 01 to 03 are unplaced or placed estimates. Run 03's hold is with ideal
-clocks. Runs 04 to 08 are signoff's figures on extracted parasitics.
+clocks. Runs 04 to 09 are signoff's figures on extracted parasitics. Run 09
+changes only the power grid of run 08 (release 1.0).
 
-``runs/signoff.csv`` holds the main figures of run 08, the release run. It is written by
+``runs/signoff.csv`` holds the main figures of run 09, the release run. It is written by
 ``signoff run signoff/diffa_cae.toml --record`` and must not be edited. The
 record check compares later runs with it.

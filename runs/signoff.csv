@@ -7,11 +7,11 @@ diffa_cae,core_area_um2,29082.7
 diffa_cae,die_area_um2,30590.9
 diffa_cae,excepted_endpoints,2502
 diffa_cae,exceptions,16
-diffa_cae,hold_slack_ns,0.010767
+diffa_cae,hold_slack_ns,0.011046
 diffa_cae,max_delays_ns,3.5
 diffa_cae,period_ns,1
-diffa_cae,power_mw,80.2478
-diffa_cae,setup_slack_ns,0.027164
+diffa_cae,power_mw,78.5925
+diffa_cae,setup_slack_ns,0.023824
 diffa_cae,synth_cells,37963
 diffa_cae,timed_endpoints,28614
-diffa_cae,wire_length_um,255311
+diffa_cae,wire_length_um,255171

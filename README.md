@@ -11,80 +11,94 @@ and the previous guide row.
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed block of run 08 (release 1.0): the macro row
+The picture shows the routed block of run 09 (release 1.1): the macro row
 along the north edge, the datapath below it, the input stream on the west
 edge, the output stream on the east edge and the AHB, clock and scan pins on
 the south edge.
 
 ## Status
 
-**Release 1.0 is commit 077234b, signed off by run 08.** `make signoff` from
+**Release 1.1 is commit 2655679, signed off by run 09.** `make signoff` from
 a clean checkout of that commit, then `signoff run signoff/diffa_cae.toml
 --record` and `--release` on the same database, gave the verdicts below.
-The commits after 077234b change only documents, run records, report
-scripts, tests and CI targets, none of them an input of the flow. See [runs/08_release.rst](runs/08_release.rst) and
-the table of runs in [runs/index.rst](runs/index.rst).
+Release 1.1 changes the power grid of release 1.0 (commit 077234b, run 08)
+so that the block's static IR drop stays within half of the 3% budget at SS
+and TT, and leaves the other half to the SoC. The commits after 2655679
+change only documents, run records and `runs/signoff.csv`. See
+[runs/09_power_grid.rst](runs/09_power_grid.rst) and the table of runs in
+[runs/index.rst](runs/index.rst). Release 1.0 stays buildable from its
+commit.
 
 | Run | Verdict |
 |---|---|
-| `make signoff` | SIGNOFF FAIL, 27 passed, record failed (compared with run 05's figures) |
-| `signoff run ... --record` | SIGNOFF PASS, 27 passed, 16 figures recorded in `runs/signoff.csv` |
+| `make signoff` | SIGNOFF FAIL, 27 passed, record failed (power now taken at SS, recorded at TT) |
+| `signoff run ... --record` | SIGNOFF PASS, 27 passed, figures recorded in `runs/signoff.csv` |
 | `signoff run ... --release` | **SIGNOFF PASS**, 28 passed, nothing open |
 | check-floorplan, scan shift simulation, four-state check | pass (25 of 25 items, 16 chains, RTL and netlist) |
 | `make views` | 9 views written and read back, 0 failed |
+| `make ir-typical` | power and IR drop at TT pass |
 
 Checks of the sign-off that were not applicable: frozen, antenna (no
 antenna rules in the kit), rebuilt, levels, faults, and lock in the clean
 checkout (it passes in the working tree). `signoff/pending` is empty.
 
 The RTL is frozen at commit 787dd04, with the outline fixed at 201.960 x
-151.470 um (doc/plan.rst, section 9). Figures below come from run 08.
+151.470 um (doc/plan.rst, section 9). Figures below come from run 09.
 
 ## Targets and results
 
-The targets of the specification are compared with the results of run 08
-(commit 077234b) in the following table. SRAM figures rest on typical-only
+The targets of the specification are compared with the results of run 09
+(commit 2655679) in the following table. SRAM figures rest on typical-only
 abstract models and are estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock, setup at SS in `func` | 1.0 GHz, slack >= 0 | +27.2 ps |
-| Setup at TT and FF in `func` | >= 0 | +132.9 ps, +185.6 ps |
-| Hold at SS, TT and FF in `func` | >= 0 | +37.3 ps, +22.3 ps, +10.8 ps |
-| Setup and hold in `shift` | >= 0 | +4,768.9 ps, +10.8 ps at FF |
+| Core clock, setup at SS in `func` | 1.0 GHz, slack >= 0 | +23.8 ps |
+| Setup at TT and FF in `func` | >= 0 | +128.1 ps, +181.3 ps |
+| Hold at SS, TT and FF in `func` | >= 0 | +37.4 ps, +21.8 ps, +11.0 ps |
+| Setup and hold in `shift` | >= 0 | +4,768.2 ps, +11.0 ps at FF |
 | Throughput | 1000 pixels per kcycle | 1000 |
 | Bit-exact against the model | every beat | 12 of 12 bench runs pass, RTL and both netlists |
 | Cells | about 52,000 (at most 104,000) | 37,963 synthesized, 45,717 placed |
 | SLVT share | <= 25% | 11.2% of placed cells |
 | Outline | 30,590 to 30,591 um2, 4:3 | 201.960 x 151.470 um = 30,590.9 um2 |
 | Utilization after routing | | 57.3% |
-| Static IR drop per rail | <= 3% | VDD 2.58%, VSS 0.94% at TT (estimate) |
-| Power, workload at TT | | 80.2 mW, 66.7 mW of it SRAM (estimate) |
-| DRC | no marker beyond a stock block's | 0 (21,976 stock markers not judged) |
+| Static IR drop per rail at SS | <= 3%, block's share 1.5% | VDD 0.65%, VSS 0.82% (estimate) |
+| Static IR drop per rail at TT | <= 3%, block's share 1.5% | VDD 0.61%, VSS 0.68% (estimate) |
+| Power, workload at SS and TT | | 78.6 mW and 80.3 mW, 66.7 mW of it SRAM (estimate) |
+| DRC | no marker beyond a stock block's | 0 (34,307 stock markers not judged) |
 | LVS | clean | clean |
 | Router violations | 0 | 0 |
-| Clock slew at TT | <= 60 ps | 41.6 ps |
-| Clock skew, insertion at SS | | 81 ps, 316 ps (`clk`) and 196 ps (`hclk`) |
-| Port register skew | <= 50 ps (`clk`) | 14.4 ps |
+| Clock slew at TT | <= 60 ps | 40.4 ps |
+| Clock skew, insertion at SS | | 84.9 ps, 317 ps (`clk`) and 197 ps (`hclk`) |
+| Port register skew | <= 50 ps (`clk`) | 12.4 ps |
 | Scan | 16 chains, balanced within 1 | 16 of 406 or 407 flops, 9 lockup latches |
 | Every third M7 track free | no block metal | 1052 tracks, 0 shapes, open in the LEF |
 | Coverage, lines and branches | >= 90% | 99.8%, 99.5% |
 | Mutants, all and control | >= 85%, >= 70% | 100% (30 of 30), 95% (19 of 20) |
 
+At 8 threads on this machine every stage of the flow repeated exactly: two
+clean builds gave identical databases up to the power grid, and global and
+detailed routing repeated bit for bit from the same input. A clean build of
+the same release 1.0 content elsewhere read setup 2.0 ps, clock slew 1.7 ps,
+FF hold 0.1 ps, wire length 11 um and the stock DRC markers 3 apart from
+run 08's figures. That spread was not reproduced here, so figures from
+another host can differ by about that much (runs/09_power_grid.rst,
+section 7).
+
 ## Open points and known weaknesses
 
-- The static IR drop is analysed at TT (0.70 V) only. Scaled to SS it is
-  about 2.9% of 0.63 V on VDD, so the SoC's grid has almost no share of the
-  3% left on VDD (doc/integration.rst, section 6).
-- Hold at FF is +10.8 ps at the block. Flat timing at a top can read a few
+- IR drop is static and rests on the specified macro powers and
+  typical-only SRAM models. No dynamic drop was analysed.
+- Hold at FF is +11.0 ps at the block. Flat timing at a top can read a few
   ps less.
-- The clock skew of 81 ps between the gated branches was not reduced. It
-  costs no setup slack and sets the hold slack of 22 of the worst 100 FF
-  paths, all met with hold buffers (runs/08_release.rst, section 3).
-- The ECO stage found nothing to repair in run 08. Its path that changes
-  cells reroutes every signal net, because rerouting only the changed nets
-  left hundreds of thousands of router markers. It was tried once, on run
-  06's database.
+- The clock skew of 84.9 ps between the gated branches was not reduced. It
+  costs no setup slack and sets the worst hold path at FF, which is met
+  (runs/09_power_grid.rst, section 5).
+- The ECO stage found nothing to repair in runs 08 and 09. Its path that
+  changes cells reroutes every signal net, because rerouting only the
+  changed nets left hundreds of thousands of router markers. It was tried
+  once, on run 06's database.
 - The held read words of the SRAM wrappers cost about 2,800 cells. They are
   needed, because the bench fails with them inverted (`make hold-probe`,
   doc/plan.rst, section 4.5).
@@ -93,8 +107,10 @@ abstract models and are estimates.
 - The interface leaves `m_axis` data undefined while `tvalid` is 0.
 - The SRAM Liberty is typical-only, so every macro path is an estimate,
   derated 10%.
-- The sign-off counts 16 exceptions where the exception report lists 14.
-  The endpoint totals agree (runs/08_release.rst, section 4).
+- The easternmost VSS strap (x = 199.34 um) lies beyond the M6 straps and
+  carries no current inside the block.
+- The run-to-run spread seen on another host (above) was not reproduced
+  here and so not removed.
 
 ## Hand-off views
 
@@ -137,6 +153,9 @@ integration.
                      # and the hand-off views
     make views       # the hand-off views of build/final into build/views
     make timing-reports  # exceptions, clock skew and clock slew of build/final
+    make ir-typical  # the sign-off's power and IR drop at TT
+    make ir-map      # picture of both rails' drop from a sign-off run
+    make ir-trial    # drop of a candidate grid on a routed database (estimate)
 
 `build/` holds every product and can be a link to a cache folder. The flow
 needs OpenROAD, Yosys with `read_slang`, OpenSTA, Verilator, Icarus
