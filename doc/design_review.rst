@@ -13,7 +13,9 @@ The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Findings R1 to R5 come from that review. C1 to C3 come from a later
-reading of the plan against the interface specification. Every finding is
+reading of the plan against the interface specification. P1 to P6 come from
+the same kind of review of the power grid of release 1.1, worked through the
+requirements and the plan only. Every finding is
 fixed in the plan, the interface specification or the integration notes, and
 each is covered by the testbench run (``+test=``) or make target named in the
 following table.
@@ -90,12 +92,37 @@ C2   Applied to the tables and the        high     The reset enters only the gat
 
 C3   Power stacks from M6 to M8 need M7   medium   The stacks follow the 192 nm       make check-floorplan
      landing pads. At 64 nm pitch with             reservation pattern, and their M7
-     one track in three reserved, only             metal stays within 96 nm, centred
-     the 96 nm between two reserved wires          between reserved tracks, on the
-     may hold block metal. A wider or              two free tracks.
+     one track in three reserved, only             metal is one 96 nm pad, centred
+     the 96 nm between two reserved wires          between reserved tracks.
+     may hold block metal. A wider or
      misaligned pad cuts a reserved track
      at every stack, which block DRC does
      not see and SoC routing finds late.
+P1   The M9 pairs end at x = 181.3 um,    high     None. Grid trial E on run 09's     signoff ir at SS and
+     and the last VSS strap lies beyond            database added a pair at the east  the ir_drop_pct goal
+     the M6 straps, so the east 18.5 um            edge: VSS 5.16 mV to 4.70 mV, VDD  (make signoff),
+     of the core, with part of                     unchanged, both within the 1.5%    runs/09_power_grid.rst
+     ``u_colstate1``, is fed sideways on           share. The plan states the case
+     M6 from one side.                             and derives its drop.
+P2   The plan said that every large       medium   The plan states which macros have  signoff ir at SS
+     macro has a pair over it. The                 both rails over them. The cost     (make signoff)
+     reversal cost macros have only one            macros read 3.4 to 4.0 mV at SS,
+     net's strap over an edge.                     the lowest of the eight.
+P3   The plan drew the stack landing as   medium   The landing is one 96 nm pad with  signoff drc, 0 judged
+     two 32 nm wires. A 32 nm cut                  one column of cuts, as the grid    markers, and make
+     centred between them sits in the              script draws it. Plan and          check-floorplan
+     gap and breaks V6.AUX.1 and                   integration notes corrected.       (m7_clear)
+     V7.AUX.1.
+P4   The plan left 25 um at the east end  medium   The plan gives the channel widths  make check-floorplan
+     of the row, from a core wider than            of the frozen core (12.9, 23.0     (channels, macro_row)
+     the frozen one. The frozen core               and 45.0 um), with the east pair
+     leaves 7 um.                                  on the core edge.
+P5   The plan gave 561 rows for the       low      Corrected to 545 core rows.        make check-floorplan
+     core. 561 rows is the die height,                                                (outline)
+     and the core holds 545.
+P6   The 1.5% IR share was stated but     low      The plan derives the drop of the   signoff ir at SS and
+     not derived, so it could not be               worst case (about 5.4 mV at SS).   the ir_drop_pct goal
+     checked.                                                                         (make signoff)
 ==== ==================================== ======== ================================== ======================
 
 2 Checked and found sound

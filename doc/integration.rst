@@ -212,8 +212,8 @@ need 0.072 um of spacing.
 
 No reserved track carries block metal, power vias included. The block's
 power stacks from M6 to M8 land on M7 only inside the 0.096 um between the
-spacing halos of two reserved wires, centred between them, and there on the
-two free tracks at 0.032 um width. The LEF's M7 obstructions cover the
+spacing halos of two reserved wires, as one 0.096 um pad centred between
+them with a single column of cuts. The LEF's M7 obstructions cover the
 block's own shapes only, so the reserved tracks are open to the SoC router.
 ``make views`` checks the LEF against the track list
 (``tests/lefcheck/lef_tracks.py``), and a floorplan check in CI
@@ -258,15 +258,14 @@ given in the following table. The current is the power divided by the
 supply, and the worst point of each rail is given by the instance there and
 its position.
 
-==== ====== ========== ============ ========= ======= ==================================
-Rail Corner Power (mW) Current (mA) Drop (mV) % of    Worst point (um)
-                                              supply
-==== ====== ========== ============ ========= ======= ==================================
-VDD  SS          78.6        124.7      4.11    0.65 ``u_rev_side0`` VDD pin (27.6, 128.4)
-VSS  SS          78.6        124.7      5.16    0.82 ``u_colstate1`` VSS pin (183.2, 107.2)
-VDD  TT          80.3        114.7      4.27    0.61 macro clock buffer (21.8, 148.8)
-VSS  TT          80.3        114.7      4.73    0.68 macro clock buffer (21.8, 106.4)
-==== ====== ========== ============ ========= ======= ==================================
+==== ====== ========== ============ ========= ======== ======================================
+Rail Corner Power (mW) Current (mA) Drop (mV) Drop (%) Worst point (um)
+==== ====== ========== ============ ========= ======== ======================================
+VDD  SS           78.6        124.7      4.11     0.65 ``u_rev_side0`` VDD pin (27.6, 128.4)
+VSS  SS           78.6        124.7      5.16     0.82 ``u_colstate1`` VSS pin (183.2, 107.2)
+VDD  TT           80.3        114.7      4.27     0.61 macro clock buffer (21.8, 148.8)
+VSS  TT           80.3        114.7      4.73     0.68 macro clock buffer (21.8, 106.4)
+==== ====== ========== ============ ========= ======== ======================================
 
 The macros draw 66.7 mW of this power, and the IR figures assume what the
 following table gives for each macro class. The abstract Liberty of every

@@ -380,7 +380,7 @@ area is entered from the first synthesis run (section 8).
 -------------
 
 All eight macros stand in one row along the north core edge, because two
-84 um macros do not fit above each other in a 162 um core. Each macro has all
+84 um macros do not fit above each other in a 147 um core. Each macro has all
 its signal pins on one long side, on M4. The pin counts from the LEFs are
 given in the following table.
 
@@ -402,7 +402,7 @@ channel with their pins. From west to east the row holds the following:
 * ``u_rev_cost0`` (MY), channel B, ``u_rev_cost1``
 * ``u_colstate0`` (MY), channel C, ``u_colstate1``
 
-Pinless sides face each other 1 um apart. The datapath flows west to east in
+Pinless sides abut, 10 to 20 nm apart. The datapath flows west to east in
 the band below the row, with the input registers at the west edge, the output
 FIFO at the east edge and the ``hclk`` domain near the south centre.
 
@@ -444,7 +444,10 @@ They sit under the routing, so routing sets the width. The row is then
 
    116.66 um of macros + 72 um of channels + 2 um of gaps = 190.7 um
 
-which leaves 25 um at the east end of the row for output logic.
+The frozen core is 197.64 um wide, so the floorplan shares the whole free
+width among the channels in proportion to their nets, which gives
+12.9 um, 23.0 um and 45.0 um, and the east pair ends on the core edge. The
+output logic sits below the row.
 
 6.4 Routing and power
 ---------------------
@@ -457,30 +460,59 @@ origin.
 
 The supply pins VDD and VSS are on M9. The grid uses the M1 and M2 rails, M5
 and M6 straps, and M8 and M9 straps, with no M7 straps, and M8 and M9 carry
-power only. The macros' M4 supply straps join the M5 straps that cross them.
-Each M8 strap lies over an M6 strap, and the stacks between them land on M7
-only inside the 96 nm between the spacing halos of two reserved wires,
-centred between them. Inside that window the M7 metal is drawn on the two
-free tracks at the 32 nm minimum width, because the M7 width table allows
-nothing between 32 and 160 nm and wider wires need 72 nm of spacing.
+power only. The straps are given in the following table.
 
-The M9 straps stand in VDD and VSS pairs, 1.6 um wide and 1.2 um apart,
-every 21.6 um, with the first pair centred over the guide macros. Each
-column of 256x32 macros therefore has both rails directly above it, and the
-larger macros have at least one pair over them. Current rises from M6 to M8
-only under an M9 strap of its own net, because pdngen trims each M8 strap
-to the span of its net's M9 straps. A macro far from a strap of one net
-would drive that net's current sideways on M6, which is what set the VDD
-drop of release 1.0. The M6 straps are 0.544 um, the widest of the
-technology's width table, so that each stack has seven cuts per via level,
-and six stacks sit at each crossing of an M8 and an M9 strap of one net.
+====== ========= ================================ =====================
+Layer  Width     Arrangement                      Joined to
+====== ========= ================================ =====================
+M5     0.12 um   VDD and VSS side by side, every  M2 rails, macro M4
+                 5.4 um                           bars, M6
+M6     0.544 um  VDD and VSS 2.7 um apart, every  M8 by via stacks
+                 5.4 um per net
+M8     1.0 um    over the M6 strap of its net     M9
+M9     1.6 um    VSS and VDD pairs 1.2 um apart,  pins
+                 every 21.6 um
+====== ========= ================================ =====================
+
+The first M9 pair is centred over the guide macros, so both rails lie over
+the guide and reversal side columns and over both column-state macros. The
+reversal cost macros fall between two pairs, each with a strap of one net
+over its edge and the nearest strap of the other net 1.0 to 1.6 um outside
+it. The pairs end at x = 181.3 um, and the last VSS strap at
+x = 199.3 um lies beyond the end of the M6 straps, so the east 18 um of the
+core is fed from the west on M6.
+
+Current rises from M6 to M8 only under an M9 strap of its own net, because
+pdngen trims each M8 strap to the span of its net's M9 straps. Each stack
+lands on M7 as one 96 nm pad centred between two reserved wires, inside the
+window of the M7 rule above, with one column of 32 nm cuts at 80 nm pitch
+along the strap (seven cuts in the 0.544 um M6 width), and six stacks sit
+at each crossing of an M8 and an M9 strap of one net. 0.544 um is the
+widest M6 of the technology's width table.
 
 Static IR drop is at most 3% per rail, and the block keeps at most half of
 it at SS and TT, which leaves the other half to the SoC's grid. The
 analysis uses 10 mW per fakeram7_256x256, 6 mW per fakeram_256x128 and
 3 mW per fakeram7_256x32 at 1 GHz (44 mW for the eight), which are
-estimates on abstract models, added to the macros' Liberty power, and the
-logic's activity from the testbench's workload run.
+estimates on abstract models, added to the macros' Liberty power (about
+2.8 mW each), and the logic's activity from the testbench's workload run.
+The budget is derived in the following table for the worst case, the east
+part of ``u_colstate1``, at SS.
+
+================================= ==========================================
+Item                              Value
+================================= ==========================================
+Budget, 1.5% of 0.63 V            9.45 mV
+``u_colstate1`` current           12.9 mW / 0.63 V = 20.4 mA, over 15 M6
+                                  rows, 1.36 mA per row
+Part east of its pair             18.5 of 33.3 um, 0.76 mA per row
+M6 run, 0.38 ohm per square       0.70 ohm per um, 12.9 ohm over 18.5 um
+Drop along the run, load spread   0.76 mA x 12.9 ohm / 2 = 4.9 mV
+evenly
+Stacks, 6 of 2 x 7 cuts of        0.39 ohm per crossing, under 0.5 mV
+8.2 ohm
+Estimate                          about 5.4 mV, 0.86%, within 9.45 mV
+================================= ==========================================
 
 7 Timing budgets
 ================
@@ -597,5 +629,5 @@ Die                 201.960         151.470         30,591
 Core                197.640         147.150         29,083
 =================== =============== =============== ==============
 
-The die is 4:3 and the core sits 2.16 um inside it on every side. Its height
-is 561 rows of 0.27 um.
+The die is 4:3 and the core sits 2.16 um inside it on every side. The die
+height is 561 rows of 0.27 um, and the core holds 545 of them.

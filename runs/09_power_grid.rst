@@ -46,8 +46,9 @@ table.
 ============================ ================================================
 Layer                        VDD and VSS in run 08
 ============================ ================================================
-Macro bars (M4)              28 VDD and 28 VSS bars, 0.096 um, alternating
-                             at 0.384 um, the same for both nets
+Macro bars (M4)              0.096 um bars across each macro, VDD and VSS
+                             alternating 0.384 um apart (56 of each in a
+                             256x32 macro, 110 and 111 in the others)
 M4 to M5 vias                at every crossing of a bar with an M5 strap of
                              its net, the same for both nets
 M5 straps                    VDD and VSS side by side every 5.4 um
@@ -103,6 +104,8 @@ F     A at 10.8 um per pair, 2 stacks a crossing             1.11%   1.09%
 A6    A with 6 stacks a crossing                             0.96%   1.11%
 A6W   A6 with 0.576 um M6 (7 cuts per stack)                 0.65%   0.81%
 G     A6 with 0.544 um M6, as committed                      0.65%   0.82%
+E     G with one more pair at the east edge (x = 195.3 um),  0.65%   0.75%
+      on run 09's database
 ===== ====================================================== ======= =======
 
 A puts both rails over every macro column and removes the cause: the guide
@@ -118,7 +121,10 @@ resistance, and uses 6 of the 7 reservation periods under each M9 strap for
 stacks. M6 carried 3.8 mm and M7 52 um of signal wire in run 08, so the
 wider M6 and the extra stacks take little routing.
 
-The committed grid is G. On run 08's placement its macro terminals read
+Trial E answers a review finding (``doc/design_review.rst``, P1): the east
+18.5 um of the core has no pair and is fed from the west on M6. An edge
+pair lowers the worst VSS point by 0.46 mV, so it was not added. The
+committed grid is G. On run 08's placement its macro terminals read
 3.4 to 4.1 mV on VDD and 3.8 to 5.2 mV on VSS at SS, and no macro draws its
 current sideways to a distant strap.
 
