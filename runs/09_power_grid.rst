@@ -10,7 +10,8 @@ Release 1.0 met the 3% IR-drop limit at TT only, and left the SoC's grid
 almost nothing of the budget on VDD. Release 1.1 gives the block at most
 1.5% per rail at SS and TT, and leaves the other half to the SoC. It changes
 only the power grid (``flow/pdn_grid.tcl``) and the sign-off configuration,
-with no change of RTL, constraints, floorplan or pins. The sign-off now
+with no change of RTL, constraints, floorplan or signal pins. The M9
+supply pins move with the grid. The sign-off now
 analyses the drop at SS (``[power] corner``) and holds a goal of 1.5% on
 ``ir_drop_pct``.
 
@@ -52,8 +53,8 @@ Macro bars (M4)              0.096 um bars across each macro, VDD and VSS
 M4 to M5 vias                at every crossing of a bar with an M5 strap of
                              its net, the same for both nets
 M5 straps                    VDD and VSS side by side every 5.4 um
-M6 and M8 straps             0.288 um and 1.0 um, one net above the other,
-                             VDD and VSS 2.7 um apart
+M6 and M8 straps             0.288 um and 1.0 um, each M8 strap over the M6
+                             strap of its net, VDD and VSS 2.7 um apart
 M6 to M8 stacks              4 at each crossing of an M8 strap with an M9
                              strap of the same net, 3 cuts per via level
 M9 pin straps                VSS at 7.16 + 21.6 n um, VDD at 17.96 + 21.6 n
