@@ -360,7 +360,7 @@ ir-typical:
 # Continuous integration: model, bench, coverage and mutants, the four-state
 # check, the flow through placement and repair, the floorplan check, the
 # early sign-off of the placed database, the scan shift, and the spare,
-# scan and decap checks with their self-tests
+# scan, decap and macro IR checks with their self-tests
 ci: model-test function xcheck lefcheck-selftest pin-map-selftest repair
 	$(MAKE) check-floorplan DESIGN=$(PNR_DIR)/repair.odb
 	$(MAKE) early
@@ -370,6 +370,7 @@ ci: model-test function xcheck lefcheck-selftest pin-map-selftest repair
 	$(MAKE) scan-selftest
 	$(MAKE) decap-report-selftest
 	$(MAKE) decap-budget-selftest
+	$(MAKE) macro-ir-selftest
 
 clean-pnr:
 	rm -rf $(PNR_DIR)

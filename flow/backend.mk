@@ -7,7 +7,7 @@ KLAYOUT      ?= klayout
 
 export FINAL_DIR
 
-.PHONY: cts decap decap-cells decap-report decap-report-selftest decap-budget decap-budget-selftest groute droute eco finish gds
+.PHONY: cts decap decap-cells decap-report decap-report-selftest decap-budget decap-budget-selftest macro-ir macro-ir-selftest groute droute eco finish gds
 
 # ============================================================================
 # Clock trees
@@ -77,6 +77,15 @@ decap-budget: $(LIB_COPIES) $(MACRO_COPIES)
 
 decap-budget-selftest:
 	python3 flow/decap_budget.py --selftest
+
+# Static IR drop at each macro by class, from the sign-off's node voltages
+macro-ir:
+	@mkdir -p $(REPORT_DIR)
+	python3 flow/macro_ir.py --ir $(SIGNOFF_DIR)/ir --def $(FINAL_DIR)/diffa_cae.def \
+	    | tee $(REPORT_DIR)/macro_ir.log
+
+macro-ir-selftest:
+	python3 flow/macro_ir.py --selftest
 
 # ============================================================================
 # Routing

@@ -8,11 +8,10 @@ read_db $pnr_dir/cts.odb
 load_liberty
 
 # With the tree built, the SDC propagates the clocks and counts the port
-# budgets from the register nearest the mean arrival at each corner
+# budgets from the register nearest the mean arrival at each corner, picked
+# on the placement estimate of the tree (setup.tcl)
 set ::clock_tree_built 1
-load_constraints
-
-estimate_parasitics -placement
+load_constraints {estimate_parasitics -placement}
 
 # ============================================================================
 # Repair at ss and ff
@@ -67,6 +66,24 @@ foreach name $short_ends {
 
 detailed_placement
 optimize_mirroring
+
+# ============================================================================
+# Slew on the global route
+# ============================================================================
+
+# In run 13 a BUFx10 drove 98 loads from one end of their 21 um strip. The
+# loads read 155 ps of slew on the placement estimate, 240 ps on the
+# global route's and 324 ps at FF once extracted, over the 320 ps limit.
+# The slew is therefore repaired once more on a global route, as in
+# groute.tcl, with 30% of margin, which covers that net's ratio of 1.35
+# from the global route to the extraction. The groute stage routes again
+# from the placement that this stage writes.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 100 -allow_congestion
+estimate_parasitics -global_routing
+repair_design -slew_margin 30 -cap_margin 10
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -7,7 +7,7 @@ source [file dirname [info script]]/setup.tcl
 read_db $pnr_dir/droute.odb
 load_liberty
 set ::clock_tree_built 1
-load_constraints
+load_rc
 
 # The router's result depends on the thread count, as in droute.tcl
 set_thread_count 8
@@ -26,6 +26,11 @@ write_spef $pnr_dir/eco_routed.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $pnr_dir/eco_routed.spef
 }
+
+# The SDC picks its port budget reference on this extraction, as the
+# sign-off does (setup.tcl). Read before it, the enable of the table gate
+# read +11.4 ps here and -0.95 ps at sign-off in run 13.
+load_sdc
 
 # Shift mode times the hold of rst_n and the scan ports, which func cuts,
 # so the cuts are lifted here as in cts_repair.tcl
@@ -70,25 +75,10 @@ foreach inst [$block getInsts] {
 # ============================================================================
 
 # A clock gate whose enable is within 10 ps of failing setup takes its SLVT
-# twin, which has the footprint and pins of the LVT cell, so its wires stay
-# as routed. repair_timing leaves clock gates alone, and on run 11's routed
-# database it stopped with a segmentation fault on the one endpoint it had
-# to repair, a clock gate enable 0.8 ps short.
-set short_gates {}
-foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 100 \
-                      -endpoint_path_count 1 -slack_max 10] {
-    set pin [get_full_name [get_property $path_end endpoint]]
-    lappend short_gates [string range $pin 0 [expr {[string last / $pin] - 1}]]
-}
-foreach name [lsort -unique $short_gates] {
-    set inst   [$block findInst [string map {[ \\[ ] \\]} $name]]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG*_ASAP7_75t_L $master]} {
-        set twin [string map {_75t_L _75t_SL} $master]
-        replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
-        puts "Threshold swap    $name $master to $twin"
-    }
-}
+# twin (setup.tcl), so its wires stay as routed. On run 11's routed
+# database repair_timing stopped with a segmentation fault on the one
+# endpoint it had to repair, a clock gate enable 0.8 ps short.
+gate_twins 10
 report_slack swapped
 
 unset_dont_use [get_lib_cells */HB*]

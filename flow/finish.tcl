@@ -7,7 +7,7 @@ source [file dirname [info script]]/setup.tcl
 read_db $pnr_dir/eco.odb
 load_liberty
 set ::clock_tree_built 1
-load_constraints
+load_rc
 
 set block     [ord::get_db_block]
 set final_dir $::env(FINAL_DIR)
@@ -88,6 +88,7 @@ write_spef $final_dir/diffa_cae.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $final_dir/diffa_cae.spef
 }
+load_sdc
 
 report_design_area
 report_clock_skew -setup

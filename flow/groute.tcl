@@ -7,7 +7,7 @@ source [file dirname [info script]]/setup.tcl
 read_db $pnr_dir/decap.odb
 load_liberty
 set ::clock_tree_built 1
-load_constraints
+load_rc
 
 set block [ord::get_db_block]
 
@@ -60,7 +60,9 @@ check_antennas
 # Reports
 # ============================================================================
 
+# The SDC is read on this estimate, as in setup.tcl
 estimate_parasitics -global_routing
+load_sdc
 foreach corner {ss ff} {
     puts [format "Setup %s  WNS %8.1f ps  TNS %10.1f ps" $corner \
         [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max]]

@@ -41,7 +41,7 @@ foreach corner $corners {
 }
 
 set ::clock_tree_built 1
-load_constraints
+load_rc
 if {[info exists ::env(BRANCH_SPEF)] && $::env(BRANCH_SPEF) ne ""} {
     foreach corner $corners {
         read_spef -corner $corner [string map [list %s [string toupper $corner]] $::env(BRANCH_SPEF)]
@@ -49,6 +49,7 @@ if {[info exists ::env(BRANCH_SPEF)] && $::env(BRANCH_SPEF) ne ""} {
 } else {
     estimate_parasitics -placement
 }
+load_sdc
 
 # ============================================================================
 # Arrivals

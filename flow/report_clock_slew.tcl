@@ -27,12 +27,13 @@ foreach macro $macro_masters {
 }
 
 set ::clock_tree_built 1
-load_constraints
+load_rc
 if {[info exists ::env(SLEW_SPEF)] && $::env(SLEW_SPEF) ne ""} {
     read_spef $::env(SLEW_SPEF)
 } else {
     estimate_parasitics -placement
 }
+load_sdc
 
 # ============================================================================
 # Sinks

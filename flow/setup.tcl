@@ -41,19 +41,15 @@ proc load_liberty {} {
 # Constraints
 # ============================================================================
 
-# A name in the SDC that matches nothing only warns in OpenSTA, so the
-# read is captured and any such warning stops the stage.
-proc load_constraints {} {
+# The SDC counts the port budgets from the register nearest the mean clock
+# arrival (at_mean_arrival), and picks that register when it is read. Read
+# with no parasitics, it picked u_in_port.head_data[10]_reg in run 13's ECO
+# stage, 12.4 ps ahead of the register that the sign-off picks from its
+# extraction, so that every port path read 12.4 ps better than at sign-off.
+# A stage with a built tree therefore sets its parasitics between load_rc
+# and load_sdc, as load_constraints does with a script.
+proc load_rc {} {
     global platform
-    with_output_to_variable output { read_sdc $::env(SDC) }
-    set missing [lsearch -all -inline -regexp [split $output \n] {not found|matches nothing|no valid|ignored}]
-    if {$output ne ""} {
-        puts $output
-    }
-    if {[llength $missing] > 0} {
-        error "$::env(SDC) names objects that do not exist ([llength $missing] warnings)"
-    }
-
     source $platform/setRC.tcl
 
     # The platform's clock wire estimate is 51 ohm/um. The tree runs on M5
@@ -69,6 +65,53 @@ proc load_constraints {} {
     foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DLL* DHL* DFF* ASYNC*} {
         set_dont_use [get_lib_cells -quiet */$pattern]
     }
+}
+
+# A name in the SDC that matches nothing only warns in OpenSTA, so the
+# read is captured and any such warning stops the stage.
+proc load_sdc {} {
+    with_output_to_variable output { read_sdc $::env(SDC) }
+    set missing [lsearch -all -inline -regexp [split $output \n] {not found|matches nothing|no valid|ignored}]
+    if {$output ne ""} {
+        puts $output
+    }
+    if {[llength $missing] > 0} {
+        error "$::env(SDC) names objects that do not exist ([llength $missing] warnings)"
+    }
+}
+
+# parasitics: a script run after the RC settings and before the SDC
+proc load_constraints {{parasitics {}}} {
+    load_rc
+    if {$parasitics ne ""} {
+        uplevel #0 $parasitics
+    }
+    load_sdc
+}
+
+# A clock gate whose enable is within slack_max of failing setup at ss
+# takes its SLVT twin, which has the footprint and pins of the LVT cell, so
+# that routed wires stay as they are. repair_timing leaves clock gates alone.
+proc gate_twins {slack_max} {
+    set block [ord::get_db_block]
+    set short_gates {}
+    foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 100 \
+                          -endpoint_path_count 1 -slack_max $slack_max] {
+        set pin [get_full_name [get_property $path_end endpoint]]
+        lappend short_gates [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    }
+    set swapped {}
+    foreach name [lsort -unique $short_gates] {
+        set inst   [$block findInst [string map {[ \\[ ] \\]} $name]]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG*_ASAP7_75t_L $master]} {
+            set twin [string map {_75t_L _75t_SL} $master]
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
+            puts "Threshold swap    $name $master to $twin"
+            lappend swapped $name
+        }
+    }
+    return $swapped
 }
 
 proc check_constrained {} {
