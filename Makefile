@@ -264,7 +264,7 @@ spare-report:
 # that cell
 spare-report-selftest:
 	@mkdir -p $(SPARE_CASES)
-	@for damage in missing resized connected distant; do \
+	@for damage in missing resized connected distant linked; do \
 	    case=$(SPARE_CASES)/$$damage; \
 	    SPARE_DB=$(SPARE_DB) DAMAGE=$$damage SPARE_CASE=$$case.odb \
 	        $(OPENROAD) tests/spares/spare_damage.tcl > $$case.log 2>&1 || { cat $$case.log; exit 1; }; \
@@ -275,7 +275,7 @@ spare-report-selftest:
 	    grep -F "FAIL $$name " $$case.rpt || { echo "report_spares.tcl did not name $$name"; exit 1; }; \
 	    rm -f $$case.odb; \
 	done
-	@echo "report_spares.tcl refuses all four damaged copies, as it must"
+	@echo "report_spares.tcl refuses all five damaged copies, as it must"
 
 # Placed design and the first floorplan against the floorplan and scan
 # targets. DESIGN may also name a DEF.

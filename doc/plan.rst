@@ -624,6 +624,47 @@ lanes come to about 15% of cells (about 7,800), so a lane is about 240 cells.
 If V2 needs SLVT too, the 16 vertical lanes add about 7.5%, for 22.5% in all.
 The remaining cells use LVT, which has no cap.
 
+7.5 Port budgets and slew in the flow
+-------------------------------------
+
+The SDC counts every port budget from the register nearest the mean clock
+arrival, and picks that register when it is read (the sign-off's
+``at_mean_arrival``). The sign-off reads its extraction first and then the
+SDC, one corner at a time. Up to run 13 the flow's stages read the SDC
+first, with no parasitics, and picked a register whose real arrival lay
+12.4 ps ahead of the one the sign-off picks: run 13's ECO stage read the
+table gate's enable at +11.4 ps, and the sign-off read it at -0.95 ps. The
+same stage, with the SPEF read ahead of the SDC and SS alone, reads
+-0.95 ps, the sign-off's figure. Each stage with a built tree therefore
+sets its parasitics (placement or global route estimate, or extraction)
+before it reads the SDC (``load_rc``, then the parasitics, then
+``load_sdc`` in flow/setup.tcl). With SS and FF loaded together, the
+register is nearest the mean at both corners, and on run 13 the table gate
+read -0.12 ps where SS alone reads -0.95 ps; the ECO stage's 10 ps window
+for the SLVT twin covers that difference.
+
+The enables of the clock gates that ports drive are the tightest paths of
+the block. A gate is clocked ahead of its registers by the depth of its own
+tree (the table gate at 237 ps against its registers' mean of 358 ps at SS in run
+13), while the input budget of 550 ps counts from the register mean. These
+enables are repaired from the tree stage on, and the ECO stage gives a gate
+within 10 ps of failing its SLVT twin, which keeps footprint and pins. The
+twin ahead of the repair after the tree was tried on run 13's tree: setup
+repair reached +4.0 ps, but hold repair then added delay on the head gate's
+enable, and setup ended at -72.6 ps, so the twin stays in the ECO stage.
+
+Slew is repaired on the placement estimate after the tree with 20% margin,
+and once more on a global route with 30% margin (flow/cts_repair.tcl). In
+run 13 a BUFx10 drove 98 loads from one end of their 21 um strip; the loads
+read 155 ps of slew on the placement estimate, 240 ps on the global route
+and 324 ps at FF once extracted, against the Liberty's 320 ps. That net's
+ratio of 1.35 from the global route to the extraction sets the 30% margin.
+On run 13's tree the repair on the global route added 18 buffers on 11 nets,
+and the worst slew on the next global route fell to 241 ps at SS and
+212 ps at FF. A fanout limit of 64 was tried first: the repair split the
+nets with BUFx3 drivers of 64 loads each, which read 296 ps on the global
+route, worse than before.
+
 8 Measured at first synthesis
 =============================
 

@@ -7,8 +7,10 @@ read_db $::env(SPARE_DB)
 set block  [ord::get_db_block]
 set damage $::env(DAMAGE)
 
-# The first spare NAND2, or for a moved tie cell the first metal revision TIEHI
-set pattern [expr {$damage eq "distant" ? "*metal_rev*" : "spare_*_nand2_*"}]
+# The first spare NAND2, for a moved tie cell the first metal revision TIEHI,
+# and for a linked flop the first spare flop
+set patterns {distant *metal_rev* linked spare_*_flop_*}
+set pattern  [expr {[dict exists $patterns $damage] ? [dict get $patterns $damage] : "spare_*_nand2_*"}]
 set victim ""
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
     if {[string match $pattern [$inst getName]]
@@ -24,7 +26,7 @@ set name [$victim getName]
 
 # An ECO clears dont_touch on what it edits, and so does each damage to a
 # spare. The moved tie cell keeps it, so that its distance alone fails.
-if {$damage ne "distant"} {
+if {$damage ni {distant linked}} {
     $victim setDoNotTouch 0
     [[$victim findITerm A] getNet] setDoNotTouch 0
 }
@@ -56,6 +58,22 @@ switch $damage {
         $load disconnect
         $load connect $net
         [$victim findITerm Y] connect $net
+    }
+    linked {
+        # QN taken into the logic through a hold delay cell, as repair puts
+        # them on scan links: the spare report follows HB cells along a
+        # scan link, and must still see the logic load behind one
+        set load [[$block findInst [regsub {_flop_[0-9]+$} $name _inv_0]] findITerm A]
+        [$load getInst] setDoNotTouch 0
+        [$load getNet] setDoNotTouch 0
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L] ${name}_hold]
+        $delay setLocation {*}[$victim getLocation]
+        $delay setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_linked]
+        $load disconnect
+        $load connect $net
+        [$delay findITerm Y] connect $net
+        [$delay findITerm A] connect [[$victim findITerm QN] getNet]
     }
     default {
         error "unknown damage $damage"
