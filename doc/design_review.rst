@@ -168,6 +168,16 @@ E10  The tree builder clocks the input    high     Every branch is delayed to th
      port registers then miss the port             gives in section 5.5. Port
      skew limit (50.6 ps in run 11).               registers within 35 ps of the
                                                    mean at every corner.
+E11  The flow read the SDC before any     high     Each stage with a built tree sets  make branch-report,
+     parasitics, so its port budgets               its parasitics before the SDC      signoff slack
+     counted from a register 12.4 ps               (plan 7.5). Run 14: setup at SS    (setup/func/SS)
+     early. Run 13's ECO stage read the            +14.1 ps at sign-off, +14.5 ps in
+     table gate at +11.4 ps where the              the branch report.
+     sign-off read -0.95 ps.
+E12  A 98-load net read 155 ps of slew    medium   Slew is repaired once more on a    signoff electrical
+     on the placement estimate and                 global route with 30% margin       (slew at FF)
+     324 ps at FF once extracted, over             (plan 7.5). Run 14: worst data
+     the 320 ps limit.                             slew 236.4 ps at FF.
 ==== ==================================== ======== ================================== ======================
 
 2 Checked and found sound

@@ -16,13 +16,9 @@ has no hardened partitions inside, so its timing views describe it
 completely. The ports, registers and behaviour are specified in the Diffa-CAE
 interface specification, and the implementation in the Diffa-CAE plan.
 
-Figures in these notes come from the sign-off of run 11, release 1.2
-(commit 4665781, runs/11_release_1_2.rst), unless another run is named.
-Sections 2.2 and 7 give run 13 (commit 8d9d7d8,
-runs/13_release_1_2_tree.rst), whose clock tree and scan chains differ.
-Release 1.2 is not signed off: run 13 meets the port register skew that
-run 11 missed, but misses setup at SS by 0.95 ps on one clock gate enable
-and the slew limit at FF on ten pins. The size of the block is given in the following table.
+Figures in these notes come from the sign-off of run 14, release 1.2
+(commit 606cb18 built, runs/14_release_1_2.rst), unless another run is
+named. The size of the block is given in the following table.
 
 =============== =============================================================
 Item            Value
@@ -30,8 +26,8 @@ Item            Value
 Die             201.960 x 151.470 um, fixed at RTL freeze
 Core            197.640 x 147.150 um, 2.160 um inside the die on every side
 Macros          eight, 9,799 um2, in one row along the north core edge
-Standard cells  46,240 placed, 57.5% utilization with the macros, with
-                728 spare cells and 38,134 decap cells (run 11)
+Standard cells  46,701 placed, 57.7% utilization with the macros, with
+                728 spare cells and 37,985 decap cells
 =============== =============================================================
 
 2 Clocks
@@ -65,19 +61,19 @@ its registers, from the clock port, on the routed and extracted block
 arrival, and the Liberty views hold it in their arcs. The SoC's clock tree
 must balance each clock pin of the block as a sink with this delay, so that
 the SoC's registers at the other end of each port see the same edge. The
-figures of run 13 in ``func`` are given in the following table, with the
+figures of run 14 in ``func`` are given in the following table, with the
 number of port registers of each clock and the largest deviation of their
 arrival from the mean at SS.
 
 ===== ======= ======= ======= ============== ============================
 Clock SS (ns) TT (ns) FF (ns) Port registers Largest deviation at SS (ps)
 ===== ======= ======= ======= ============== ============================
-clk     0.372   0.279   0.226            571                         16.8
-hclk    0.198   0.148   0.120            847                          6.7
+clk     0.376   0.281   0.228            571                         17.8
+hclk    0.200   0.149   0.121            847                          6.9
 ===== ======= ======= ======= ============== ============================
 
 SS is 0.63 V at 100 C, TT 0.70 V at 25 C and FF 0.77 V at 0 C.
-The largest deviation for ``clk`` is 13.0 ps at TT and 10.8 ps at FF. The
+The largest deviation for ``clk`` is 14.5 ps at TT and 12.1 ps at FF. The
 insertion delay of ``clk`` rose from 0.334 ns at SS in run 11, because
 every branch is now delayed to the latest one (Diffa-CAE plan, section
 5.5).
@@ -262,7 +258,7 @@ The static IR drop is judged by the sign-off at SS (0.63 V, 100 C), with
 the power of the workload run of the testbench on the final netlist in
 ``func``, fed from the block's M9 pin straps as ideal supplies. It covers
 the drop inside the block only. The TT figures come from a run of the same
-check at TT (``make ir-typical``). The figures of run 11 (release 1.2) are
+check at TT (``make ir-typical``). The figures of run 14 (release 1.2) are
 given in the following table. The current is the power divided by the
 supply, and the worst point of each rail is given by the instance there and
 its position.
@@ -270,10 +266,10 @@ its position.
 ==== ====== ========== ============ ========= ======== ======================================
 Rail Corner Power (mW) Current (mA) Drop (mV) Drop (%) Worst point (um)
 ==== ====== ========== ============ ========= ======== ======================================
-VDD  SS           78.8        125.1      4.29     0.68 clock buffer (21.8, 76.4)
-VSS  SS           78.8        125.1      5.16     0.82 ``u_colstate1`` VSS pin (183.2, 107.2)
-VDD  TT           80.6        115.1      4.48     0.64 clock buffer (21.8, 76.4)
-VSS  TT           80.6        115.1      4.65     0.66 ``u_colstate1`` VSS pin (183.2, 107.2)
+VDD  SS           79.1        125.6      4.17     0.66 clock buffer (21.8, 76.4)
+VSS  SS           79.1        125.6      5.16     0.82 ``u_colstate1`` VSS pin (183.2, 107.2)
+VDD  TT           80.9        115.6      4.33     0.62 clock buffer (21.8, 76.4)
+VSS  TT           80.9        115.6      4.65     0.66 ``u_colstate1`` VSS pin (183.2, 107.2)
 ==== ====== ========== ============ ========= ======== ======================================
 
 The macros draw 66.7 mW of this power, and the IR figures assume what the
@@ -293,8 +289,22 @@ fakeram7_256x32       4 2.82            3.0                5.82
 ================= ===== =============== ================== ==============
 
 The drop at a macro is the drop at its supply pins, which the solver joins
-as one terminal. The macros of release 1.1 read 3.4 to 4.1 mV on VDD and
-3.8 to 5.2 mV on VSS at SS.
+as one terminal. The drops of run 14 at SS by macro class are given in the
+following table (``make macro-ir``, flow/macro_ir.py, from the sign-off's
+node voltages). They are estimates, as above.
+
+================= ===== ================= =================
+Macro class       Count VDD drop (mV)     VSS drop (mV)
+================= ===== ================= =================
+fakeram7_256x256      2 3.94 to 4.02      3.77 to 5.16
+fakeram_256x128       2 3.40 to 3.91      3.80 to 3.97
+fakeram7_256x32       4 3.79 to 4.10      4.14 to 4.69
+================= ===== ================= =================
+
+The worst VSS drop of the block lies at the VSS terminal of
+``u_colstate1``, the east macro of the 256x256 class. Run 13 gave the
+same figures to 0.01 mV, since the macros draw 66.7 mW of the 79 mW in
+both.
 
 6.3 Share of the IR budget
 --------------------------
@@ -302,12 +312,12 @@ as one terminal. The macros of release 1.1 read 3.4 to 4.1 mV on VDD and
 Static IR drop is at most 3% per rail. In the SoC the drop of its own grid
 down to the block's M9 pins adds to the block's figure. The block keeps at
 most half (1.5%, a goal of the sign-off configuration), and the SoC's grid
-must hold its drop to the share in the following table (run 11).
+must hold its drop to the share in the following table (run 14).
 
 ==== ==================== ====================
 Rail Left at SS (0.63 V)  Left at TT (0.70 V)
 ==== ==================== ====================
-VDD  2.32% (14.6 mV)      2.36% (16.5 mV)
+VDD  2.34% (14.7 mV)      2.38% (16.7 mV)
 VSS  2.18% (13.7 mV)      2.34% (16.4 mV)
 ==== ==================== ====================
 
@@ -318,7 +328,7 @@ VDD drop was 3.19%.
 ======
 
 The block is full scan, with 6,562 scan flip-flops in 16 chains, the 52
-spare flops among them. The chains of run 13 are listed in the following
+spare flops among them. The chains of run 14 are listed in the following
 table.
 
 ======= ===== ============== =======================
@@ -403,7 +413,7 @@ View                        Written by        Read back
 ``diffa_cae_shift.sdc``     ``views_sdc.tcl`` the same in ``shift``
 =========================== ================= ================================
 
-All nine views of run 11 passed their read-back. The reference model is handed
+All nine views of run 14 passed their read-back. The reference model is handed
 over as ``model/diffa_model.py`` (section 9).
 
 8.2 Notes on the views
@@ -437,40 +447,41 @@ database. It judges every rule except those that stock ASAP7 blocks also
 break. The deck ran its 258 rules on 68 of the die's 336 windows of 10 um, so
 the counts below cover those windows only.
 
-Run 11 passed this check. No judged rule has a marker, and no wire, via or
+Run 14 passed this check. No judged rule has a marker, and no wire, via or
 pin of the database is missing from the GDS. The markers in the rules that
-are not judged (``drc_stock_markers``) number 34,546 in run 11, in 17 rules.
-They are counted by rule in the following table.
+are not judged (``drc_stock_markers``) number 34,717 in run 14, in 16 rules
+(run 11: 34,546 in 17 rules). They are counted by rule in the following
+table.
 
 =============== ======= ========================================
 Rule            Markers Check
 =============== ======= ========================================
-V4.M5.AUX.2       8,176 V4 not exactly as wide as the M5 wire
-V5.M6.AUX.2       6,882 V5 not exactly as wide as the M6 wire
-V6.M7.AUX.2       4,382 V6 not exactly as wide as the M7 wire
-V7.M8.AUX.2       4,382 V7 not exactly as wide as the M8 wire
-V2.M3.AUX.2       3,931 V2 not exactly as wide as the M3 wire
-M1.S.2            2,886 M1 spacing beside an edge over 36 nm
-LIG.S.4-5         2,774 LIG spacing between short edges
-V1.S.4              524 V1 corner-to-corner spacing
-M4.S.5              240 M4 parallel run on adjacent tracks
-V0.S.1              120 V0 spacing
+V4.M5.AUX.2       8,142 V4 not exactly as wide as the M5 wire
+V5.M6.AUX.2       6,927 V5 not exactly as wide as the M6 wire
+V6.M7.AUX.2       4,424 V6 not exactly as wide as the M7 wire
+V7.M8.AUX.2       4,424 V7 not exactly as wide as the M8 wire
+V2.M3.AUX.2       3,914 V2 not exactly as wide as the M3 wire
+M1.S.2            2,916 M1 spacing beside an edge over 36 nm
+LIG.S.4-5         2,801 LIG spacing between short edges
+V1.S.4              590 V1 corner-to-corner spacing
+M4.S.5              226 M4 parallel run on adjacent tracks
+V0.S.1              121 V0 spacing
 M1.S.6               99 M1 corner-to-corner spacing
-LIG.LISD.S.7         86 LISD to LIG corner-to-corner spacing
-GATE.ACTIVE.S.4      28 gate to active spacing
-GATE.S.1             22 gate pitch
-M4.S.3                9 M4 tip-to-tip spacing on adjacent tracks
-M4.S.4                3 M4 tip-to-tip spacing on adjacent tracks
+LIG.LISD.S.7         90 LISD to LIG corner-to-corner spacing
+GATE.ACTIVE.S.4      25 gate to active spacing
+M4.S.3               14 M4 tip-to-tip spacing on adjacent tracks
+M4.S.4                2 M4 tip-to-tip spacing on adjacent tracks
 M5.S.5                2 M5 parallel run on adjacent tracks
 =============== ======= ========================================
 
-Every V6.M7.AUX.2 marker (4,382) and every V7.M8.AUX.2 marker (4,382) lies on
-an M7 landing of the M6 to M8 power stacks, where the vias are narrower than
+In run 11 every V6.M7.AUX.2 marker (4,382) and every V7.M8.AUX.2 marker
+(4,382) lay on an M7 landing of the M6 to M8 power stacks, where the vias are narrower than
 the 0.096 um landing and the M8 strap (section 5). The V5.M6.AUX.2 markers
 lie where the 0.12 um M5 straps meet the 0.544 um M6 straps. Release 1.0
 had 1,302, 1,302 and 904 of these, with 4 stacks of 3 cuts at each crossing
-and 0.288 um M6 straps. The SoC's own DRC will show
-the same markers in the block's GDS.
+and 0.288 um M6 straps. The locations of run 14's markers were not
+examined; their counts moved by 1% or less from run 11's. The SoC's own
+DRC will show the same markers in the block's GDS.
 
 9 Reference model
 =================

@@ -391,7 +391,9 @@ In run 13 the chains took 49 buffers. Every port register then lay within
 16.8 ps of its clock's mean at SS (13.0 ps at TT, 10.8 ps at FF), against
 50.6 ps in run 11, and the mean arrival of ``clk`` at SS rose from 334 to
 372 ps. The balance is set on the placement estimate, and after routing
-the branch means of ``clk`` spread over 54 ps at SS.
+the branch means of ``clk`` spread over 54 ps at SS. Run 14 (release 1.2)
+builds the same tree: port registers within 17.8, 14.5 and 12.1 ps of the
+mean at SS, TT and FF, mean arrival 376 ps, branch means over 60 ps.
 
 6 Floorplan
 ===========
