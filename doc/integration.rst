@@ -673,3 +673,7 @@ the patched RTL and its synthesis, the stage, the metal-only check and its
 self-test, the spare report with the used spares exempt, the views of the
 result, and ``signoff run signoff/diffa_cae_eco.toml``, which holds every
 limit of the block and adds the frozen check against the release.
+
+On release 1.2 (run 15, runs/15_eco_rehearsal_1_2.rst) the rehearsal's
+change of 16 nets moved 11 masks, M1 to M6 and V1 to V5, and left every
+other wire, cell and pin of the release as it was.

@@ -12,8 +12,8 @@ Run 13 missed setup at SS in ``func`` by 0.95 ps on the enable of
 build folder, 8 threads and 8 sign-off jobs, then ``signoff run
 signoff/diffa_cae.toml --record`` and ``--release`` on the same database.
 It changes how the flow reads the port budgets and adds a slew repair on a
-global route (Diffa-CAE plan, section 7.5). Release 1.2 is the
-commit that adds this run's record (``runs/signoff.csv``) and
+global route (Diffa-CAE plan, section 7.5). Release 1.2 is commit
+4688c52, which adds this run's record (``runs/signoff.csv``) and
 documents to 606cb18 and changes no flow input.
 
 1 Causes

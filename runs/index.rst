@@ -28,6 +28,7 @@ Run Stage reached              Commit         WNS (ps) TNS (ps)   Hold     Overf
 12  metal-only ECO rehearsal   4665781 (i)    +13.0    0          +6.8     --       0     6,835       12_eco_rehearsal.rst
 13  sign-off, not a release    8d9d7d8        -0.95    -0.95      +17.3    0        0     6,885       13_release_1_2_tree.rst
 14  release 1.2, signed off    606cb18 (j)    +14.1    0          +8.1     0        0     6,888       14_release_1_2.rst
+15  metal-only ECO rehearsal   606cb18 (k)    +14.1    0          +8.1     --       0     6,888       15_eco_rehearsal_1_2.rst
 === ========================== ============== ======== ========== ======== ======== ===== =========== =========================
 
 Notes: (a) the scripts before the legalization fix. (b) synthesized area,
@@ -50,7 +51,8 @@ on one clock gate enable and the slew limit at FF on ten pins.
 (j) built from 606cb18. Its clean ``make signoff`` fails only the record
 check (wire length 2.3% above run 09's, against 2%); ``--record`` and
 ``--release`` on the same database pass, so release 1.2 is the commit that
-adds run 14's record to 606cb18 and changes no flow input.
+adds run 14's record to 606cb18 and changes no flow input. (k) the ECO
+inputs of 606cb18 on run 14's final database, not released.
 
 A release is the commit on which a clean ``make signoff`` passes, with flow
 inputs equal to those of the run that signed it off.
@@ -59,7 +61,7 @@ clocks. Runs 04 to 09 are signoff's figures on extracted parasitics. Run 09
 changes only the power grid of run 08 (release 1.0).
 
 ``runs/signoff.csv`` holds the main figures of run 14, the last release
-run (run 09's until release 1.2), and the ECO sign-off's figures of run 12
+run (run 09's until release 1.2), and the ECO sign-off's figures of run 15
 (``diffa_cae_eco``). It is written by
 ``signoff run signoff/diffa_cae.toml --record`` and must not be edited. The
 record check compares later runs with it.

@@ -18,16 +18,16 @@ diffa_cae,wire_length_um,261138
 diffa_cae_eco,bench_frame_end_ns,2739
 diffa_cae_eco,bench_frame_start_ns,418
 diffa_cae_eco,bench_pixels_per_kcycle,1000
-diffa_cae_eco,cell_area_um2,6835.32
+diffa_cae_eco,cell_area_um2,6888.01
 diffa_cae_eco,core_area_um2,29082.7
 diffa_cae_eco,die_area_um2,30590.9
 diffa_cae_eco,excepted_endpoints,2502
 diffa_cae_eco,exceptions,16
-diffa_cae_eco,hold_slack_ns,0.006845
+diffa_cae_eco,hold_slack_ns,0.008108
 diffa_cae_eco,max_delays_ns,3.5
 diffa_cae_eco,period_ns,1
-diffa_cae_eco,power_mw,78.8218
-diffa_cae_eco,setup_slack_ns,0.012979
+diffa_cae_eco,power_mw,79.1077
+diffa_cae_eco,setup_slack_ns,0.014121
 diffa_cae_eco,synth_cells,37971
-diffa_cae_eco,timed_endpoints,28616
-diffa_cae_eco,wire_length_um,255779
+diffa_cae_eco,timed_endpoints,28720
+diffa_cae_eco,wire_length_um,261224

@@ -18,7 +18,7 @@ the south edge.
 
 ## Status
 
-**Release 1.2 is signed off.** It is the commit that adds run 14's record
+**Release 1.2 is signed off: commit 4688c52.** It adds run 14's record
 (`runs/signoff.csv`) and documents to commit 606cb18, whose clean
 `make signoff` (emptied build folder, 8 threads) is run 14. `--record` and
 `--release` on that database gave SIGNOFF PASS, with nothing pending.
@@ -33,8 +33,10 @@ a metal-only ECO stage with its own check. Its clock tree delays every
 clock gate branch to the latest branch (doc/plan.rst, section 5.5), and its
 flow reads the port budgets as the sign-off does and repairs slew on a
 global route (doc/plan.rst, section 7.5). See
-[runs/14_release_1_2.rst](runs/14_release_1_2.rst) and the table of runs
-in [runs/index.rst](runs/index.rst).
+[runs/14_release_1_2.rst](runs/14_release_1_2.rst), the rehearsal of a
+metal-only ECO on its database in
+[runs/15_eco_rehearsal_1_2.rst](runs/15_eco_rehearsal_1_2.rst), and the
+table of runs in [runs/index.rst](runs/index.rst).
 
 The verdicts of run 14 are given in the following table.
 
@@ -145,7 +147,11 @@ final folder with the spare and tie cells of the base layout
 The stage reroutes only the changed nets and keeps every other wire. The
 metal-only check compares the GDS layer by layer with the release's, and
 the ECO's sign-off (`signoff/diffa_cae_eco.toml`) adds the frozen check of
-cells, fill and pins to every check of the block.
+cells, fill and pins to every check of the block. On release 1.2 (run 15,
+[runs/15_eco_rehearsal_1_2.rst](runs/15_eco_rehearsal_1_2.rst)) the
+rehearsal's change of 16 nets moved 11 masks (M1 to M6, V1 to V5), passed
+the metal-only check and every item of the ECO sign-off but the record
+of wire length, which `--record` then rewrote.
 
 ## Hand-off views
 
