@@ -262,29 +262,35 @@ spare-report:
 # The report must refuse a copy with one spare removed, resized or used,
 # or with one metal revision tie cell moved away from its load, and name
 # that cell
-spare-report-selftest:
-	@mkdir -p $(SPARE_CASES)
-	@for damage in missing resized connected distant linked; do \
-	    case=$(SPARE_CASES)/$$damage; \
-	    SPARE_DB=$(SPARE_DB) DAMAGE=$$damage SPARE_CASE=$$case.odb \
-	        $(OPENROAD) tests/spares/spare_damage.tcl > $$case.log 2>&1 || { cat $$case.log; exit 1; }; \
-	    name=$$(sed -n 's/^Damaged \([^ ]*\) .*/\1/p' $$case.log); \
-	    if SPARE_DB=$$case.odb $(OPENROAD) flow/report_spares.tcl > $$case.rpt 2>&1; then \
-	        echo "report_spares.tcl accepted the $$damage case"; exit 1; \
-	    fi; \
-	    grep -F "FAIL $$name " $$case.rpt || { echo "report_spares.tcl did not name $$name"; exit 1; }; \
-	    rm -f $$case.odb; \
-	done
+SPARE_DAMAGES := missing resized connected distant linked
+SPARE_TESTS   := $(addprefix spare-case-,$(SPARE_DAMAGES))
+
+.PHONY: $(SPARE_TESTS)
+
+spare-report-selftest: $(SPARE_TESTS)
 	@echo "report_spares.tcl refuses all five damaged copies, as it must"
+
+$(SPARE_TESTS): spare-case-%:
+	@mkdir -p $(SPARE_CASES)
+	@case=$(SPARE_CASES)/$*; \
+	SPARE_DB=$(SPARE_DB) DAMAGE=$* SPARE_CASE=$$case.odb \
+	    $(OPENROAD) tests/spares/spare_damage.tcl > $$case.log 2>&1 || { cat $$case.log; exit 1; }; \
+	name=$$(sed -n 's/^Damaged \([^ ]*\) .*/\1/p' $$case.log); \
+	if SPARE_DB=$$case.odb $(OPENROAD) flow/report_spares.tcl > $$case.rpt 2>&1; then \
+	    echo "report_spares.tcl accepted the $* case"; exit 1; \
+	fi; \
+	grep -F "FAIL $$name " $$case.rpt || { echo "report_spares.tcl did not name $$name"; exit 1; }; \
+	rm -f $$case.odb
 
 # Placed design and the first floorplan against the floorplan and scan
 # targets. DESIGN may also name a DEF.
 DESIGN       ?= $(PNR_DIR)/repair.odb
 FIRST_PLAN   ?= $(PNR_DIR)/floorplan.odb
+FLOORPLAN_LOG ?= $(PNR_DIR)/check_floorplan.log
 
 check-floorplan:
 	DESIGN=$(DESIGN) FIRST_PLAN=$(FIRST_PLAN) $(OPENROAD) flow/check_floorplan.tcl 2>&1 \
-	    | tee $(PNR_DIR)/check_floorplan.log
+	    | tee $(FLOORPLAN_LOG)
 
 # ============================================================================
 # Verification
@@ -316,22 +322,31 @@ scan-sim: $(PNR_DIR)/repair.odb
 # chain cut after it, or its scan enable tied low
 SCAN_CASES   := $(BUILD)/scan_cases
 
-scan-selftest: $(PNR_DIR)/repair.odb
-	@mkdir -p $(SCAN_CASES)
-	@for damage in bypassed cut enable; do \
-	    case=$(SCAN_CASES)/$$damage; \
-	    SCAN_DB=$(PNR_DIR)/repair.odb DAMAGE=$$damage SCAN_CASE=$$case.odb \
-	        $(OPENROAD) tests/scansim/chain_damage.tcl > $$case.log 2>&1 || { cat $$case.log; exit 1; }; \
-	    if $(MAKE) --no-print-directory check-floorplan DESIGN=$$case.odb > $$case.floorplan 2>&1; then \
-	        echo "check_floorplan.tcl accepted the $$damage case"; exit 1; \
-	    fi; \
-	    if python3 tests/scansim/scansim.py --db $$case.odb --chains $(PNR_DIR)/scan_chains.txt > $$case.scansim 2>&1; then \
-	        echo "scansim.py accepted the $$damage case"; exit 1; \
-	    fi; \
-	    grep -h "FAIL" $$case.floorplan $$case.scansim | head -4; \
-	    rm -f $$case.odb; \
-	done
+SCAN_DAMAGES := bypassed cut enable
+SCAN_TESTS   := $(addprefix scan-case-,$(SCAN_DAMAGES))
+
+.PHONY: $(SCAN_TESTS)
+
+scan-selftest: $(SCAN_TESTS)
 	@echo "check_floorplan.tcl and scansim.py refuse all three damaged copies, as they must"
+
+# Each case has its own log and simulation folder, so that the cases can
+# run side by side
+$(SCAN_TESTS): scan-case-%: $(PNR_DIR)/repair.odb
+	@mkdir -p $(SCAN_CASES)
+	@case=$(SCAN_CASES)/$*; \
+	SCAN_DB=$(PNR_DIR)/repair.odb DAMAGE=$* SCAN_CASE=$$case.odb \
+	    $(OPENROAD) tests/scansim/chain_damage.tcl > $$case.log 2>&1 || { cat $$case.log; exit 1; }; \
+	if $(MAKE) --no-print-directory check-floorplan DESIGN=$$case.odb FLOORPLAN_LOG=$$case.floorplan.log \
+	        > $$case.floorplan 2>&1; then \
+	    echo "check_floorplan.tcl accepted the $* case"; exit 1; \
+	fi; \
+	if python3 tests/scansim/scansim.py --db $$case.odb --chains $(PNR_DIR)/scan_chains.txt \
+	        --build $$case.sim > $$case.scansim 2>&1; then \
+	    echo "scansim.py accepted the $* case"; exit 1; \
+	fi; \
+	grep -h "FAIL" $$case.floorplan $$case.scansim | head -4; \
+	rm -f $$case.odb
 
 early: $(PNR_DIR)/repair.odb
 	$(SIGNOFF) --early $(PNR_DIR)/repair.odb --out $(BUILD)/signoff/early
@@ -361,16 +376,29 @@ ir-typical:
 # check, the flow through placement and repair, the floorplan check, the
 # early sign-off of the placed database, the scan shift, and the spare,
 # scan, decap and macro IR checks with their self-tests
-ci: model-test function xcheck lefcheck-selftest pin-map-selftest repair
-	$(MAKE) check-floorplan DESIGN=$(PNR_DIR)/repair.odb
-	$(MAKE) early
-	$(MAKE) spare-report SPARE_DB=$(PNR_DIR)/repair.odb
-	$(MAKE) spare-report-selftest SPARE_DB=$(PNR_DIR)/repair.odb
-	$(MAKE) scan-sim
-	$(MAKE) scan-selftest
-	$(MAKE) decap-report-selftest
-	$(MAKE) decap-budget-selftest
-	$(MAKE) macro-ir-selftest
+CI_JOBS      ?= 8
+CI_TESTS     := model-test function xcheck lefcheck-selftest pin-map-selftest repair \
+                scan-sim scan-selftest early ci-floorplan ci-spare-report ci-spare-report-selftest \
+                decap-report-selftest decap-budget-selftest macro-ir-selftest
+
+.PHONY: ci-tests ci-floorplan ci-spare-report ci-spare-report-selftest
+
+# The sign-off groups and the flow run side by side. Every check on the
+# placed database waits for repair and reads it only. The four scan shift
+# simulations take longest and are listed first, so that they start first.
+ci:
+	$(MAKE) --jobs=$(CI_JOBS) --output-sync=target ci-tests
+
+ci-tests: $(CI_TESTS)
+
+ci-floorplan: $(PNR_DIR)/repair.odb
+	$(MAKE) check-floorplan DESIGN=$<
+
+ci-spare-report: $(PNR_DIR)/repair.odb
+	$(MAKE) spare-report SPARE_DB=$<
+
+ci-spare-report-selftest: $(PNR_DIR)/repair.odb
+	$(MAKE) spare-report-selftest SPARE_DB=$<
 
 clean-pnr:
 	rm -rf $(PNR_DIR)

@@ -253,7 +253,7 @@ def check_structure(netlist, report, report_latches, report_spares):
 # Simulation
 # ============================================================================
 
-def cell_models(netlist_path):
+def cell_models(netlist_path, build):
     suffixes = sorted(set(re.findall(r"_ASAP7_75t_([A-Z]+)\b", netlist_path.read_text())))
     originals = []
     for group in CELL_GROUPS:
@@ -272,9 +272,9 @@ def cell_models(netlist_path):
         raise CheckError(f"no flip-flop outputs found in the models under {CELL_DIR}")
 
     copies = []
-    (BUILD / "cells").mkdir(parents=True, exist_ok=True)
+    (build / "cells").mkdir(parents=True, exist_ok=True)
     for suffix in suffixes:
-        path = BUILD / "cells" / f"asap7_{suffix}.v"
+        path = build / "cells" / f"asap7_{suffix}.v"
         path.write_text(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", delayed))
         copies.append(path)
 
@@ -297,18 +297,18 @@ def make_patterns(cycles):
     return patterns
 
 
-def simulate(netlist_path, models, patterns, cycles):
-    pattern_file = BUILD / "pattern.txt"
+def simulate(netlist_path, models, patterns, cycles, build):
+    pattern_file = build / "pattern.txt"
     with pattern_file.open("w") as stream:
         for n in range(cycles + 1):
             stream.write("".join(str(patterns[chain][n]) for chain in reversed(range(CHAINS))) + "\n")
 
-    executable = BUILD / "scansim.vvp"
+    executable = build / "scansim.vvp"
     compile_run = subprocess.run(
         ["iverilog", "-g2012", "-s", "scansim_tb", "-o", str(executable),
          str(HERE / "scansim_tb.sv"), str(netlist_path)] + [str(path) for path in models],
         cwd=ROOT, capture_output=True, text=True)
-    (BUILD / "compile.log").write_text(compile_run.stdout + compile_run.stderr)
+    (build / "compile.log").write_text(compile_run.stdout + compile_run.stderr)
     if compile_run.returncode != 0:
         errors = [line for line in compile_run.stderr.splitlines() if "error" in line.lower()]
         raise CheckError("compile failed: " + " | ".join(errors[:3]))
@@ -318,10 +318,10 @@ def simulate(netlist_path, models, patterns, cycles):
                              cwd=ROOT, capture_output=True, text=True, timeout=TIMEOUT_S)
     except subprocess.TimeoutExpired:
         raise CheckError(f"simulation ran over {TIMEOUT_S} s")
-    (BUILD / "sim.log").write_text(run.stdout + run.stderr)
+    (build / "sim.log").write_text(run.stdout + run.stderr)
     samples = [line[3:] for line in run.stdout.splitlines() if line.startswith("SO ")]
     if run.returncode != 0 or f"SCANSIM DONE {cycles}" not in run.stdout or len(samples) != cycles:
-        raise CheckError(f"simulation stopped after {len(samples)} of {cycles} cycles, see build/scansim/sim.log")
+        raise CheckError(f"simulation stopped after {len(samples)} of {cycles} cycles, see {build / 'sim.log'}")
     return [[sample[CHAINS - 1 - chain].lower() for sample in samples] for chain in range(CHAINS)]
 
 
@@ -373,6 +373,8 @@ def main():
                         help="use this netlist instead of writing one from the database")
     parser.add_argument("--chains", type=Path, default=PNR / "scan_chains.txt",
                         help="chain report of the flow")
+    parser.add_argument("--build", type=Path, default=BUILD,
+                        help="directory for the netlist, the simulation and their logs")
     options = parser.parse_args()
     started = time.monotonic()
 
@@ -382,7 +384,8 @@ def main():
                 raise CheckError(f"{tool} not found on PATH")
         if not options.chains.is_file():
             raise CheckError(f"chain report {options.chains} missing")
-        BUILD.mkdir(parents=True, exist_ok=True)
+        build = options.build.absolute()
+        build.mkdir(parents=True, exist_ok=True)
 
         # Netlist
         if options.netlist:
@@ -393,16 +396,16 @@ def main():
             database = (options.db or default_database()).absolute()
             if not database.is_file():
                 raise CheckError(f"placed database {database} missing")
-            netlist_path = BUILD / "diffa_cae_scan.v"
+            netlist_path = build / "diffa_cae_scan.v"
             netlist_path.unlink(missing_ok=True)
             environment = dict(os.environ, SCANSIM_DB=str(database), SCANSIM_NETLIST=str(netlist_path))
             written = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit",
                                       str(HERE / "write_netlist.tcl")],
                                      cwd=ROOT, env=environment, capture_output=True, text=True)
-            (BUILD / "write_netlist.log").write_text(written.stdout + written.stderr)
+            (build / "write_netlist.log").write_text(written.stdout + written.stderr)
             if written.returncode != 0 or not netlist_path.is_file():
                 raise CheckError(f"openroad could not write the netlist from {database}, "
-                                 "see build/scansim/write_netlist.log")
+                                 f"see {build / 'write_netlist.log'}")
             print(f"database  {database}")
         print(f"netlist   {netlist_path}")
         print(f"report    {options.chains.absolute()}")
@@ -416,7 +419,7 @@ def main():
         lengths = [len(traced[chain][0]) if chain in traced else report[chain][0] for chain in range(CHAINS)]
         cycles = 2 * max(lengths) + RANDOM_TAIL
         patterns = make_patterns(cycles)
-        samples = simulate(netlist_path, cell_models(netlist_path), patterns, cycles)
+        samples = simulate(netlist_path, cell_models(netlist_path, build), patterns, cycles, build)
     except CheckError as error:
         print(f"scansim FAIL: {error}")
         return 1
