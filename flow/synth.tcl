@@ -156,6 +156,8 @@ read_cells
 read_verilog $synth_dir/diffa_cae_lvt.v
 hierarchy -check -top diffa_cae
 
+# A name given to chtype is matched as a pattern against every cell, which
+# took two minutes for 5,000 names. select -read takes the names as they are.
 set swaps [dict create]
 set list  [open $synth_dir/slvt_cells.txt]
 foreach {name twin} [read $list] {
@@ -163,8 +165,15 @@ foreach {name twin} [read $list] {
 }
 close $list
 dict for {twin names} $swaps {
-    chtype -set $twin {*}$names
+    set names_file $synth_dir/slvt_$twin.txt
+    set handle [open $names_file w]
+    puts $handle [join $names \n]
+    close $handle
+    select -set slvt -read $names_file
+    select -assert-count [llength $names] @slvt
+    chtype -set $twin @slvt
 }
+select -clear
 
 # ============================================================================
 # Netlist and figures
