@@ -667,6 +667,79 @@ and the worst slew on the next global route fell to 241 ps at SS and
 nets with BUFx3 drivers of 64 loads each, which read 296 ps on the global
 route, worse than before.
 
+7.6 Threshold mix
+-----------------
+
+From release 1.3 the stage ``vt_swap`` (flow/vt_swap.tcl), between
+detailed routing and the ECO stage, moves cells with slack to slower and
+less leaky flavours: LVT to RVT and SLVT to LVT, one step a round. A cell
+keeps its footprint and pins when it changes flavour, so the routed wires
+stay as they are and only the GDS changes. The stage extracts
+``droute.odb``, reads the SDC after the extraction (section 7.5), times SS,
+TT and FF in one session and writes ``vt_swap.odb``, which the ECO stage
+reads. Every stage before it reads the RVT Liberty as dont_use and has no
+RVT cell in its database, since the RVT LEF joins the database only here.
+
+The rounds take the cells whose worst path has at least 300, 200, 150, 100,
+80, 60, 50, 40, 35 and 30 ps of slack. After each round the cells of the
+round that sit on a path below its guard, or within three nets of one, go
+back to their flavour and stay there, until no path is below its guard.
+The three nets cover a side input of a path cell, because OpenSTA passes
+the worst slew of all arcs to a cell's output. Clock tree cells, clock
+gates, flip-flops, latches, any cell with a pin on a clock net, tie cells,
+spares, taps, decap and dont_touch cells are never moved. XOR2, XNOR2 and
+HAxp5 stay off RVT, because the kit's RVT view at FF times them with arcs
+that its SS and TT views do not have.
+
+The guards are given in the following table.
+
+=============== ============== ========================================== ==========================================
+Check           Corners        Guard                                      Reason
+=============== ============== ========================================== ==========================================
+Setup           SS, TT, FF     min(slack before, 20 ps) at each endpoint  ECO routes and hold buffers, the port
+                                                                          reference of a three-corner session,
+                                                                          and a later metal-only fix
+Hold            SS, TT, FF     min(slack before, 5 ps) at each endpoint   no new work for the ECO stage, which
+                                                                          repairs to 3 ps and read FF hold up to
+                                                                          1.4 ps better than the sign-off
+Slew            all            90% of the Liberty limit on every pin of   new routes in the ECO stage
+                               a net that a moved cell drives or loads
+Capacitance     all            no new violation                           equal limits in every flavour, and RVT
+                                                                          inputs load 4% less than LVT
+SLVT share      --             at most 25% of cells                       the specification's cap
+=============== ============== ========================================== ==========================================
+
+The stage was run on the routed database of a rebuild of release 1.2
+(commit 4688c52, the flow of run 14) with 4 threads. It moved 32,201
+cells in 281 s and 3.0 GB. The following table gives its figures before
+and after the mix, from its own extraction. Leakage is OpenSTA's at SS for
+every cell except the macros.
+
+=============================== ================ ================
+Figure                          Before           After
+=============================== ================ ================
+Leakage at SS (mW)              0.767            0.402 (-47.6%)
+LVT cells                       41,750 (89.4%)   16,177 (34.6%)
+SLVT cells                      4,950 (10.6%)    762 (1.6%)
+RVT cells                       0                29,761 (63.7%)
+Setup WNS at SS, TT, FF (ps)    +13.8, +119.5,   +14.4, +120.0,
+                                +176.2           +176.7
+Setup TNS, every corner (ps)    0                0
+Hold WNS at SS, TT, FF (ps)     -1.4, +1.4,      +12.1, +8.1,
+                                +1.9             +5.4
+Worst slew, share of limit      90.1%            90.1%
+Slew and capacitance misses     0                0
+=============================== ================ ================
+
+Setup improved because the slower flavours load their drivers less. The
+ECO stage times SS and FF alone, and picks its port budget reference on
+that pair (section 7.5), so it reads slightly different figures. On the
+rebuild's ``droute.odb`` it read setup +13.6 ps at SS, hold -1.9 ps at SS
+and +1.7 ps at FF, as in run 14, where one delay cell for that hold miss
+made it route every net again. On ``vt_swap.odb`` it read setup +14.2 ps
+at SS, hold +11.6 ps at SS and +5.2 ps at FF, changed no cell, and passed
+the database on with its routes.
+
 8 Measured at first synthesis
 =============================
 
