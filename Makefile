@@ -70,9 +70,12 @@ synth: $(SYNTH_DIR)/diffa_cae.v
 # Run-time Liberty
 # ============================================================================
 
-# OpenROAD gets unpacked copies of the slow and fast views
-LIB_SOURCES  := $(foreach vt,L SL,$(foreach corner,SS FF,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
-                    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_$(corner)_nldm_*.lib*))))
+# OpenROAD gets unpacked copies of the slow, typical and fast views. RVT
+# and the typical corner serve the threshold mix stage (flow/vt_swap.tcl).
+# The kit's RVT SIMPLE view at FF has two dates, the older a link to the
+# newer, so the newest view of each group is taken.
+LIB_SOURCES  := $(foreach vt,L SL R,$(foreach corner,SS TT FF,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+                    $(lastword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_$(corner)_nldm_*.lib*))))))
 LIB_COPIES   := $(addprefix $(LIB_DIR)/,$(patsubst %.gz,%,$(notdir $(LIB_SOURCES))))
 
 $(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
@@ -86,7 +89,7 @@ $(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 # The macros have one typical view. Each corner gets a renamed copy, since
 # OpenSTA keeps one library of a name.
 MACROS       := fakeram7_256x32 fakeram_256x128 fakeram7_256x256
-MACRO_COPIES := $(foreach corner,SS FF,$(foreach macro,$(MACROS),$(LIB_DIR)/$(macro)_$(corner).lib))
+MACRO_COPIES := $(foreach corner,SS TT FF,$(foreach macro,$(MACROS),$(LIB_DIR)/$(macro)_$(corner).lib))
 
 $(LIB_DIR)/%_SS.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
@@ -95,6 +98,10 @@ $(LIB_DIR)/%_SS.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 $(LIB_DIR)/%_FF.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
 	sed 's/^library *( *\([A-Za-z0-9_]*\) *)/library(\1_FF)/' $< > $@
+
+$(LIB_DIR)/%_TT.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	sed 's/^library *( *\([A-Za-z0-9_]*\) *)/library(\1_TT)/' $< > $@
 
 libs: $(LIB_COPIES) $(MACRO_COPIES)
 

@@ -7,7 +7,7 @@ KLAYOUT      ?= klayout
 
 export FINAL_DIR
 
-.PHONY: cts decap decap-cells decap-report decap-report-selftest decap-budget decap-budget-selftest macro-ir macro-ir-selftest groute droute eco finish gds
+.PHONY: cts decap decap-cells decap-report decap-report-selftest decap-budget decap-budget-selftest macro-ir macro-ir-selftest groute droute vt-swap eco finish gds
 
 # ============================================================================
 # Clock trees
@@ -108,10 +108,25 @@ groute: $(PNR_DIR)/groute.odb
 droute: $(PNR_DIR)/droute.odb
 
 # ============================================================================
+# Threshold mix on the routed database
+# ============================================================================
+
+# RVT and the typical corner are read from LIB_DIR, so the copies are
+# inputs here
+VT_SWAP_INPUTS    := $(PNR_DIR)/droute.odb $(SDC) flow/setup.tcl flow/vt_swap.tcl $(LIB_COPIES) $(MACRO_COPIES)
+
+$(PNR_DIR)/vt_swap.sha256: $(VT_SWAP_INPUTS) FORCE
+	$(call stamp,$(VT_SWAP_INPUTS))
+$(PNR_DIR)/vt_swap.odb: $(PNR_DIR)/vt_swap.sha256
+	$(call run_stage,vt_swap,vt_swap.tcl)
+
+vt-swap: $(PNR_DIR)/vt_swap.odb
+
+# ============================================================================
 # Timing ECO on the routed database
 # ============================================================================
 
-ECO_INPUTS        := $(PNR_DIR)/droute.odb $(SDC) flow/setup.tcl flow/eco.tcl
+ECO_INPUTS        := $(PNR_DIR)/vt_swap.odb $(SDC) flow/setup.tcl flow/eco.tcl
 
 $(PNR_DIR)/eco.sha256: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS))

@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-read_db $pnr_dir/droute.odb
+read_db $pnr_dir/vt_swap.odb
 load_liberty
 set ::clock_tree_built 1
 load_rc
@@ -109,7 +109,8 @@ foreach inst $changed {
     set name [$inst getName]
     set now  [[$inst getMaster] getName]
     if {[dict exists $before $name]
-        && [string map {_75t_SL _75t_L} $now] eq [string map {_75t_SL _75t_L} [dict get $before $name]]} {
+        && [string map {_75t_SL _75t_L _75t_R _75t_L} $now]
+           eq [string map {_75t_SL _75t_L _75t_R _75t_L} [dict get $before $name]]} {
         dict set twins $name $now
     }
 }
@@ -122,11 +123,11 @@ if {[llength $changed] == [dict size $twins]} {
     unlock_cells $block
     report_slack after
     if {[dict size $twins] == 0} {
-        file copy -force $pnr_dir/droute.odb $pnr_dir/eco.odb
+        file copy -force $pnr_dir/vt_swap.odb $pnr_dir/eco.odb
         exit
     }
     set fresh [odb::dbDatabase_create]
-    odb::read_db $fresh $pnr_dir/droute.odb
+    odb::read_db $fresh $pnr_dir/vt_swap.odb
     set fresh_block [[$fresh getChip] getBlock]
     dict for {name master} $twins {
         if {![[$fresh_block findInst $name] swapMaster [$fresh findMaster $master]]} {

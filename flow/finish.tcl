@@ -19,8 +19,9 @@ file mkdir $final_dir
 
 # Filler cells carry the M1 rails only, so they go in after routing. The
 # placer matches each gap to the implant of its neighbours and needs
-# fillers of both flavors.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# fillers of every flavor.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+                  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 check_placement -verbose
 connect_supply
 

@@ -4,8 +4,9 @@
 
 source [file dirname [info script]]/setup.tcl
 
+# RVT joins the database in the threshold mix stage (vt_swap.tcl)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt $vt_flavors {
+foreach vt $vt_early {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro $macro_masters {

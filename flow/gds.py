@@ -25,10 +25,10 @@ lefdef = options.lefdef_config
 lefdef.paths_relative_to_cwd = True
 lefdef.lef_files = [
     os.path.join(platform, "lef", "asap7_tech_1x_201209.lef"),
-    *(os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "SL")),
+    *(os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "SL", "R")),
     *(os.path.join(platform, "lef", f"{macro}.lef") for macro in macros),
 ]
-cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("L", "SL")]
+cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("L", "SL", "R")]
 
 # ============================================================================
 # Layout

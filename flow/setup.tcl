@@ -5,7 +5,8 @@
 set platform      $::env(PLATFORM_DIR)
 set lib_dir       $::env(LIB_DIR)
 set pnr_dir       $::env(PNR_DIR)
-set vt_flavors    {L SL}
+set vt_flavors    {L SL R}
+set vt_early      {L SL}
 set macro_masters {fakeram7_256x32 fakeram_256x128 fakeram7_256x256}
 
 set_thread_count $::env(THREADS)
@@ -16,11 +17,11 @@ set_thread_count $::env(THREADS)
 
 # Standard cells go first, so that the SDC is read in their ps and fF.
 # The macros have one typical view, copied under a name for each corner.
-proc load_liberty {} {
+proc load_liberty {{corners {ss ff}}} {
     global platform lib_dir vt_flavors macro_masters
     source $platform/liberty_suppressions.tcl
-    define_corners ss ff
-    foreach corner {ss ff} {
+    define_corners {*}$corners
+    foreach corner $corners {
         set process [string toupper $corner]
         foreach vt $vt_flavors {
             foreach group {AO INVBUF OA SIMPLE SEQ} {
@@ -65,6 +66,10 @@ proc load_rc {} {
     foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DLL* DHL* DFF* ASYNC*} {
         set_dont_use [get_lib_cells -quiet */$pattern]
     }
+
+    # RVT is taken by the threshold mix stage alone (vt_swap.tcl), which
+    # lifts this after the routed database is timed
+    set_dont_use [get_lib_cells -quiet */*_ASAP7_75t_R]
 }
 
 # A name in the SDC that matches nothing only warns in OpenSTA, so the
@@ -148,9 +153,14 @@ proc connect_supply {} {
     }
 }
 
-proc write_stage {name} {
+# database: a database other than the session's, such as a fresh copy
+proc write_stage {name {database {}}} {
     global pnr_dir
-    write_db $pnr_dir/$name.odb.tmp
+    if {$database eq ""} {
+        write_db $pnr_dir/$name.odb.tmp
+    } else {
+        odb::write_db $database $pnr_dir/$name.odb.tmp
+    }
     file rename -force $pnr_dir/$name.odb.tmp $pnr_dir/$name.odb
 }
 

@@ -35,7 +35,7 @@ proc warnings {output} {
 define_corners ss ff
 foreach corner {ss ff} {
     set process [string toupper $corner]
-    foreach vt {L SL} {
+    foreach vt {L SL R} {
         foreach group {AO INVBUF OA SIMPLE SEQ} {
             read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib]
         }
