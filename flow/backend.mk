@@ -7,7 +7,8 @@ KLAYOUT      ?= klayout
 
 export FINAL_DIR
 
-.PHONY: cts decap decap-cells decap-report decap-report-selftest decap-budget decap-budget-selftest macro-ir macro-ir-selftest groute droute vt-swap eco finish gds
+.PHONY: cts decap decap-cells decap-report decap-report-selftest decap-budget decap-budget-selftest macro-ir macro-ir-selftest \
+        power-classes power-classes-selftest groute droute vt-swap eco finish gds
 
 # ============================================================================
 # Clock trees
@@ -86,6 +87,40 @@ macro-ir:
 
 macro-ir-selftest:
 	python3 flow/macro_ir.py --selftest
+
+# Power of a sign-off run by cell class and leakage by threshold flavour,
+# with the class sums held to the report's groups. The netlist must be the
+# one the sign-off read.
+POWER_REPORT    ?= $(SIGNOFF_DIR)/report.json
+POWER_INSTANCES ?= $(SIGNOFF_DIR)/power/instances.tsv
+POWER_NETLIST   ?= $(FINAL_DIR)/diffa_cae.v
+POWER_SPLIT     ?= u_datapath
+
+power-classes:
+	@mkdir -p $(REPORT_DIR)
+	python3 flow/power_classes.py --report $(POWER_REPORT) --instances $(POWER_INSTANCES) \
+	    --netlist $(POWER_NETLIST) --sdc $(SDC) $(addprefix --split ,$(POWER_SPLIT)) \
+	    | tee $(REPORT_DIR)/power_classes.rst
+
+# The table must refuse a missing column, a short line, an instance that
+# the netlist lacks, a missing file, a connection by position, and a
+# report whose clock power holds the registers' clock pins
+POWER_CASES  := tests/cases/power_classes
+POWER_GOOD   := --report $(POWER_CASES)/report.json --instances $(POWER_CASES)/instances.tsv \
+                --netlist $(POWER_CASES)/netlist.v --sdc $(POWER_CASES)/clocks.sdc --split u_datapath
+
+power-classes-selftest:
+	python3 flow/power_classes.py $(POWER_GOOD) | tail -1
+	@for bad in instances:bad_column.tsv instances:bad_line.tsv instances:bad_instance.tsv \
+	            instances:absent.tsv netlist:bad_netlist.v report:bad_sum.json; do \
+	    option=$${bad%%:*}; file=$(POWER_CASES)/$${bad#*:}; \
+	    if message=$$(python3 flow/power_classes.py $(POWER_GOOD) --$$option $$file 2>&1 > /dev/null); then \
+	        echo "power_classes.py accepted $$file"; exit 1; \
+	    fi; \
+	    echo "$$message" | grep "^power_classes: FAIL" \
+	        || { echo "$$message"; echo "power_classes.py stopped on $$file without a verdict"; exit 1; }; \
+	done
+	@echo "power_classes.py refuses all six bad cases, as it must"
 
 # ============================================================================
 # Routing
