@@ -373,6 +373,8 @@ signoff: gds
 	$(MAKE) ir-typical || status=1; \
 	$(MAKE) spare-report || status=1; \
 	$(MAKE) decap-report || status=1; \
+	$(MAKE) branch-report || status=1; \
+	$(MAKE) power-classes || status=1; \
 	exit $$status
 
 # Power and drop at TT beside the sign-off's at SS, for the integration notes

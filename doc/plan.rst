@@ -352,48 +352,74 @@ pulsed both clocks could take a new value across a crossing.
 5.5 Clock tree
 --------------
 
-Each clock has two kinds of branch. The ungated registers, the spare flops
-among them, hang on a register tree from the clock port. Every other
-register sits behind one of the clock gates, 23 on ``clk`` and 129 on
-``hclk``, and the tree builder drives the gates from a gate tree of their
-own. Each gate then drives the tree of its own registers. The SRAM clock
-pins are taken off the tree before it is built and hung on the register
-tree afterwards, each through a buffer beside its pin.
+Both trees are built by flow/cts.tcl from their loads, with no delay chain.
+Every register is reached through the same levels, listed in the following
+table from the clock port down.
 
-The tree builder reaches all gates at about the same time and balances each
-gated tree by its average arrival while the trees are still unbuilt. The
-branches then differ by the depth of the tree behind each gate. In release
-1.2 as first built (run 11) the branch means of ``clk`` lay between 287 and
-365 ps at SS, and the 336 registers behind the two input gates, which take
-``s_axis_tdata``, arrived 44 to 51 ps before the clock's mean of 334 ps.
+============ ================================ ================================
+Level        Cells                            Placement and size
+============ ================================ ================================
+Port         one buffer at the clock port     BUFx16f
+Root         one buffer                       centroid of all sinks, BUFx16f
+Trunk        one buffer per quarter           centroid of its sinks, BUFx16f
+Bottom       one buffer per quarter of the    centroid of its sinks, BUFx4 to
+             last trunk level                 BUFx12 by load and arrival
+Gate         clock gate, its clone, or a      centroid of its registers;
+             pseudo-gate buffer               pseudo-gates BUFx2 to BUFx12
+Leaf         one buffer per cluster of at     centroid of the cluster, BUFx2
+             most 32 registers                to BUFx12 by load and arrival
+============ ================================ ================================
 
-The flow therefore balances the branches itself once the trees are built.
-Every branch of a clock, the register tree included, is delayed to the
-latest branch mean by a chain of clock buffers at its input (the gate's
-clock pin, or the register tree's root buffer). A chain loads only its
-own branch, so three passes of estimate, measure and chain converge.
-Each gate is also moved to the centroid of the first loads of its tree,
-because the tree builder left the largest gate 71 um from its registers.
-A branch within 8 ps of the target (15 ps for ``hclk``) keeps its feed.
+The sinks of the top tree are the clock gates and the pseudo-gates. They
+are split in two along the longer side of their box, twice for each trunk
+level, down to eight sinks or fewer for a bottom buffer, so every sink has
+the same depth. Both clocks have two trunk levels.
 
-The targets follow from the port budgets. The input and output delays
-count from the mean register arrival of their clock (Diffa-CAE integration
-notes, section 4.3), so every
-port register of ``clk`` and ``hclk`` must lie within 35 ps of that mean at
-every corner in ``func``. That leaves 15 ps under the 50 ps limit of the
-port register skew for the spread between builds and hosts and for
-metal-only changes. ``make branch-report`` gives, for every gate, its clock
-arrival, its registers' earliest, mean and latest arrival at SS, TT and FF,
-its fanout and its distance to its registers' centroid, and fails when a
-port register lies further than 35 ps from its clock's mean.
+A gate whose registers exceed 64, or spread over more than 30 um of half
+perimeter, is cloned, one clone for each group of nearby registers from the
+same split. Clock, enable and test enable are shared, so a clone changes no
+function. In release 1.2 the gate of ``u_datapath.u_weight`` drove 898
+registers from 63.6 um away, and its tree was three to five buffers deep.
+A group of fewer than 32 registers may span 60 um, because scattered
+registers would otherwise end in groups of one or two, whose branches ran
+20 ps ahead of the mean in a trial of this tree. The ungated registers are
+split in the same way, and each group hangs on a pseudo-gate buffer, which
+stands in for the delay of a clock gate. Each gate and pseudo-gate then
+drives one leaf buffer for each cluster of at most 32 registers within
+25 um of half perimeter (50 um below 12 registers).
 
-In run 13 the chains took 49 buffers. Every port register then lay within
-16.8 ps of its clock's mean at SS (13.0 ps at TT, 10.8 ps at FF), against
-50.6 ps in run 11, and the mean arrival of ``clk`` at SS rose from 334 to
-372 ps. The balance is set on the placement estimate, and after routing
-the branch means of ``clk`` spread over 54 ps at SS. Run 14 (release 1.2)
-builds the same tree: port registers within 17.8, 14.5 and 12.1 ps of the
-mean at SS, TT and FF, mean arrival 376 ps, branch means over 60 ps.
+The slew target is 45 ps at TT (the 60 ps limit less 25% for detours and
+coupling), and flow/cts_budget.py gives from the TT Liberty the largest
+load that each buffer size drives within it. Each bottom, pseudo-gate and
+leaf buffer first takes the smallest size of its level's list that drives
+its load within the target. Each level is then sized, from the top down, to
+the size whose arrival at its loads lies nearest the level's median arrival
+(for the pseudo-gates, the median of the clock gates). Early branches so take
+small buffers and late ones large, and neither the wire to a group nor the
+number of registers in it sets the branch's arrival. The trunk stays at
+BUFx16f, because with BUFx12 the bottom level arrived 22 ps later and the
+mean arrival of ``clk`` rose above 300 ps.
+
+The SRAM clock pins are taken off the tree before it is built and hung on
+it afterwards, each through a buffer beside its pin, fed from the nearest
+ungated pin at least one buffer delay ahead of the mean register arrival.
+
+The targets follow from the port budgets and from power. The input and
+output delays count from the mean register arrival of their clock
+(Diffa-CAE integration notes, section 4.3), so every port register of
+``clk`` and ``hclk`` must lie within 35 ps of that mean at every corner in
+``func``. That leaves 15 ps under the 50 ps limit of the port register skew
+for the spread between builds and for metal-only changes. The branch means
+of ``clk`` must lie within 40 ps of each other after routing, and its mean
+arrival at SS must not exceed 300 ps, because a shorter tree leaves less
+clock path to the 5% derate below the common point and draws less power.
+The branch spread is read on the global
+route in cts_repair.tcl and groute.tcl, and ``make branch-report`` reads
+the sign-off's extraction and fails beyond any of these limits.
+
+Release 1.2 balanced the tree builder's trees with 49 buffers in chains,
+set on the placement estimate. Its mean arrival of ``clk`` at SS was
+375.6 ps, and its branch means spread over 60 ps after routing (run 14).
 
 6 Floorplan
 ===========

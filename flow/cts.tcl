@@ -14,9 +14,9 @@ set block [ord::get_db_block]
 # Macro clock pins
 # ============================================================================
 
-# The tree builder would give the SRAMs a macro tree of their own, clocked
-# well ahead of the registers that capture their read data. Their clock
-# pins are taken off the net here and hung on the register tree below.
+# The SRAM clock pins are taken off the clock nets while the trees are
+# built, and hung on them afterwards at the arrival of the registers that
+# capture their read data.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -40,30 +40,6 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Register clock pins behind a clock net, through clock buffers
-proc branch_registers {net} {
-    set registers {}
-    set pending   [list $net]
-    while {[llength $pending] > 0} {
-        set pending [lassign $pending net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]]} {
-                set output [[$inst findITerm Y] getNet]
-                if {$output ne "NULL"} {
-                    lappend pending $output
-                }
-            } elseif {![[$inst getMaster] isBlock]} {
-                lappend registers $iterm
-            }
-        }
-    }
-    return $registers
-}
-
 set clock_gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -72,73 +48,444 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
-# Trees
+# Clock gate clones
 # ============================================================================
 
-set clock_buffer BUFx12_ASAP7_75t_L
+# Registers of a unit behind one gate can spread over a third of the core
+# (u_datapath.u_weight: 898 registers, 63.6 um from the gate in run 14).
+# Each gate with more than gate_group registers is cloned, one clone for
+# each group of nearby registers from a recursive split along the longer
+# side, with clock, enable and test enable shared. Every gated tree is then
+# small and about equally deep, so the branches balance without delay.
+set dbu        [$block getDbUnitsPerMicron]
+set gate_group 64
+set gate_span  [expr {30 * $dbu}]
+set gate_least 16
 
-repair_clock_inverters
-
-# Cluster diameter and the longest clock wire come from the clock slew
-# limit (flow/cts_budget.py). Buffers are spaced 30 um apart, well inside
-# the wire limit, because at the limit itself the builder added delay
-# buffers to balance the tree and setup slack at global route fell by 48 ps.
-# The builder's dummy loads stop it with CTS-0118 on this platform, since it
-# finds no master for them.
-source $pnr_dir/cts_budget.tcl
-set buffer_distance 30
-if {$buffer_distance > $cts_wire_limit} {
-    error "buffer spacing $buffer_distance um exceeds the clock wire limit of $cts_wire_limit um"
+# Width and height of the box around points {iterm x y}
+proc box_size {points} {
+    set xs {}
+    set ys {}
+    foreach point $points {
+        lappend xs [lindex $point 1]
+        lappend ys [lindex $point 2]
+    }
+    list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+         [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-clock_tree_synthesis \
-    -root_buf                      $clock_buffer \
-    -buf_list                      $clock_buffer \
-    -sink_clustering_enable \
-    -sink_clustering_size          $cts_cluster_size \
-    -sink_clustering_max_diameter  $cts_cluster_diameter \
-    -macro_clustering_max_diameter $cts_cluster_diameter \
-    -distance_between_buffers      $buffer_distance \
-    -dont_use_dummy_load
+# Points split in two halves along the longer side of their box
+proc split_points {points} {
+    lassign [box_size $points] width height
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+    set half   [expr {[llength $sorted] / 2}]
+    list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+}
 
-# ============================================================================
-# Clock gates beside their trees
-# ============================================================================
+# Points split in halves until each group holds at most limit points
+# within a half perimeter of span. Groups of fewer than twice least points
+# may span twice as far, because scattered registers otherwise end in
+# groups of one or two, whose branches run 20 ps early.
+proc register_groups {points limit span least} {
+    lassign [box_size $points] width height
+    set allowed [expr {[llength $points] < 2 * $least ? 2 * $span : $span}]
+    if {[llength $points] <= $limit && $width + $height <= $allowed || [llength $points] == 1} {
+        return [list $points]
+    }
+    set groups {}
+    foreach half [split_points $points] {
+        lappend groups {*}[register_groups $half $limit $span $least]
+    }
+    return $groups
+}
 
-# The tree builder leaves a gate up to 71 um from the tree that it drives,
-# which then starts with a trunk of that length. Each gate moves to the
-# centroid of its output net's loads.
-set moved 0
-foreach gate $clock_gates {
-    set loads {}
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads [centre [$iterm getInst]]
-        }
-    }
-    if {![llength $loads]} {
-        continue
-    }
+proc centroid {points} {
     set x 0
     set y 0
-    foreach point $loads {
-        incr x [lindex $point 0]
-        incr y [lindex $point 1]
+    foreach point $points {
+        incr x [lindex $point 1]
+        incr y [lindex $point 2]
     }
-    set master [$gate getMaster]
-    $gate setLocation [expr {$x / [llength $loads] - [$master getWidth] / 2}] \
-                      [expr {$y / [llength $loads] - [$master getHeight] / 2}]
-    incr moved
+    list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
 }
+
+proc place_at_centroid {inst points} {
+    lassign [centroid $points] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+set clones {}
+foreach gate $clock_gates {
+    set points {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend points [list $iterm {*}[centre [$iterm getInst]]]
+        }
+    }
+    if {![llength $points]} {
+        continue
+    }
+    set groups [register_groups $points $gate_group $gate_span $gate_least]
+    place_at_centroid $gate [lindex $groups 0]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        set clone  [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone_$index]
+        set output [odb::dbNet_create $block [$gate getName]_clone_net_$index]
+        $output setSigType CLOCK
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$clone findITerm GCLK] connect $output
+        foreach point $group {
+            set iterm [lindex $point 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        place_at_centroid $clone $group
+        lappend clones $clone
+        incr index
+    }
+}
+set clock_gates [concat $clock_gates $clones]
+connect_supply
 detailed_placement
-puts "Clock gates       $moved placed at the centroid of their tree's first loads"
+puts "Clock gates       [llength $clones] clones for groups of at most $gate_group registers"
+
+# ============================================================================
+# Leaf level
+# ============================================================================
+
+source $pnr_dir/cts_budget.tcl
+set clock_buffer BUFx12_ASAP7_75t_L
+repair_clock_inverters
+
+# Every gate, and a pseudo-gate buffer over each group of ungated registers,
+# drives one leaf buffer for each cluster of at most cts_cluster_size
+# registers. Every register is then a gate and a leaf buffer below the top
+# tree, so the branches differ only by wire.
+set pseudo_gate BUFx4_ASAP7_75t_L
+set leaf_span   [expr {25 * $dbu}]
+set leaf_least  6
+set clock_index 0
+set leaf_count  0
+
+proc add_clock_buffer {master_name input x y prefix} {
+    global block clock_index
+    set master [[ord::get_db] findMaster $master_name]
+    set buffer [odb::dbInst_create $block $master ${prefix}_$clock_index]
+    set output [odb::dbNet_create $block ${prefix}_net_$clock_index]
+    incr clock_index
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc move_loads {points net} {
+    foreach point $points {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+proc net_points {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend points [list $iterm {*}[centre [$iterm getInst]]]
+        }
+    }
+    return $points
+}
+
+proc hang_leaves {net} {
+    global cts_cluster_size leaf_span leaf_least leaf_count
+    foreach group [register_groups [net_points $net] $cts_cluster_size $leaf_span $leaf_least] {
+        set leaf [add_clock_buffer BUFx4_ASAP7_75t_L $net {*}[centroid $group] clock_leaf]
+        move_loads $group [[$leaf findITerm Y] getNet]
+        incr leaf_count
+    }
+}
+
+foreach gate $clock_gates {
+    hang_leaves [[$gate findITerm GCLK] getNet]
+}
+
+set pseudo_gates {}
+foreach clock {clk hclk} {
+    set root [$block findNet $clock]
+    set ungated {}
+    foreach point [net_points $root] {
+        if {![string match ICG* [[[[lindex $point 0] getInst] getMaster] getName]]} {
+            lappend ungated $point
+        }
+    }
+    foreach group [register_groups $ungated $gate_group $gate_span $gate_least] {
+        set buffer [add_clock_buffer $pseudo_gate $root {*}[centroid $group] clock_ungated_$clock]
+        move_loads $group [[$buffer findITerm Y] getNet]
+        hang_leaves [[$buffer findITerm Y] getNet]
+        lappend pseudo_gates $buffer
+    }
+}
+puts "Leaf level        $leaf_count leaf buffers, [llength $pseudo_gates] pseudo-gates of $pseudo_gate"
+
+# ============================================================================
+# Top trees
+# ============================================================================
+
+# Each clock drives its gates and pseudo-gates through a tree of equal
+# depth. The sinks are split in two along the longer side of their box,
+# twice for each level, and a buffer at the centroid of each quarter drives
+# it, down to top_fanout sinks a buffer. A buffer at the port feeds a root
+# buffer at the centroid of all sinks.
+set top_fanout   8
+set trunk_buffer BUFx16f_ASAP7_75t_L
+
+proc quarters {points} {
+    set parts {}
+    foreach half [split_points $points] {
+        if {[llength $half] > 1} {
+            lappend parts {*}[split_points $half]
+        } elseif {[llength $half]} {
+            lappend parts $half
+        }
+    }
+    return $parts
+}
+
+proc build_top {net points levels clock} {
+    if {$levels == 0} {
+        move_loads $points $net
+        return
+    }
+    foreach part [quarters $points] {
+        if {$levels == 1} {
+            set buffer [add_clock_buffer BUFx12_ASAP7_75t_L $net {*}[centroid $part] clock_bottom_$clock]
+        } else {
+            set buffer [add_clock_buffer $::trunk_buffer $net {*}[centroid $part] clock_trunk_$clock]
+        }
+        build_top [[$buffer findITerm Y] getNet] $part [expr {$levels - 1}] $clock
+    }
+}
+
+foreach clock {clk hclk} {
+    set root   [$block findNet $clock]
+    set sinks  [net_points $root]
+    set levels 0
+    while {[llength $sinks] > $top_fanout * (4 ** $levels)} {
+        incr levels
+    }
+    set port [lindex [$root getBTerms] 0]
+    lassign [$port getFirstPinLocation] found port_x port_y
+    set port_buffer [add_clock_buffer $trunk_buffer $root $port_x $port_y clock_port_$clock]
+    set top [add_clock_buffer $trunk_buffer [[$port_buffer findITerm Y] getNet] {*}[centroid $sinks] clock_root_$clock]
+    build_top [[$top findITerm Y] getNet] $sinks $levels $clock
+    puts [format "Top tree          %s: %d sinks, %d levels of quarters below the root at (%.1f, %.1f) um" \
+        $clock [llength $sinks] $levels {*}[lmap value [centroid $sinks] {expr {double($value) / $dbu}}]]
+}
+
+detailed_placement
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Buffer sizes
+# ============================================================================
+
+# Late arrival of the rising clock edge at ss
+proc rise_arrival {iterm} {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set pin  [sta::find_pin $name]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+        sta::find_timing_cmd 0
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    }
+    if {$path eq "NULL"} {
+        error "no clock arrival at $name"
+    }
+    return [sta::time_sta_ui [$path arrival]]
+}
+
+proc output_pin {inst} {
+    $inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+}
+
+proc input_pin {inst} {
+    $inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
+# Rising cell delay at ss from the delay calculator, which reads the new
+# master at once where arrivals would wait for a timing update
+proc cell_delay {inst} {
+    set name [$inst getName]
+    set from [get_pins $name/[[[input_pin $inst] getMTerm] getName]]
+    set to   [get_pins $name/[[[output_pin $inst] getMTerm] getName]]
+    sta::redirect_string_begin
+    report_dcalc -from $from -to $to -corner ss -max -digits 3
+    set text [sta::redirect_string_end]
+    if {![regexp {\^ -> \S+ \^[^D]*Delay = ([-0-9.]+)} $text -> delay]} {
+        error "no rising delay for $name:\n$text"
+    }
+    return $delay
+}
+
+# Wire delay from a clock cell's output to the mean of its loads
+proc wire_delay {inst} {
+    set total 0.0
+    set count 0
+    foreach iterm [[[output_pin $inst] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set total [expr {$total + [rise_arrival $iterm]}]
+            incr count
+        }
+    }
+    expr {$total / $count - [rise_arrival [output_pin $inst]]}
+}
+
+# Clock port that drives a clock cell, through clock buffers and gates
+proc clock_of {inst} {
+    while {1} {
+        set net [[input_pin $inst] getNet]
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst $driver
+    }
+}
+
+proc load_of {inst} {
+    set net [sta::find_net [[[output_pin $inst] getNet] getName]]
+    expr {[$net capacitance [sta::cmd_scene] max] * 1e15}
+}
+
+# Sizes of a level's list that drive a load within the slew target
+proc legal_sizes {load sizes} {
+    global cts_buffer_loads
+    set legal {}
+    foreach {size limit} $cts_buffer_loads {
+        if {$size in $sizes && $load <= $limit} {
+            lappend legal $size
+        }
+    }
+    if {![llength $legal]} {
+        lappend legal [lindex $sizes end]
+    }
+    return $legal
+}
+
+proc resize {inst size} {
+    if {[[$inst getMaster] getName] ne $size} {
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$size] 0]
+    }
+}
+
+proc instances_named {pattern} {
+    global block
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Arrival at the loads of each instance at each of its legal sizes, as a
+# dict. The cell delay is recomputed for each size, and the input arrival
+# and wire delay are read once on fresh timing.
+proc size_arrivals {instances sizes} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set table {}
+    foreach inst $instances {
+        set base [expr {[rise_arrival [input_pin $inst]] + [wire_delay $inst]}]
+        foreach size [legal_sizes [load_of $inst] $sizes] {
+            resize $inst $size
+            dict set table $inst $size [expr {$base + [cell_delay $inst]}]
+        }
+    }
+    return $table
+}
+
+# Each instance takes the size whose arrival lies nearest the target
+proc equalize {table target} {
+    dict for {inst arrivals} $table {
+        set best ""
+        dict for {size arrival} $arrivals {
+            if {$best eq "" || abs($arrival - $target) < $best_error} {
+                set best       $size
+                set best_error [expr {abs($arrival - $target)}]
+            }
+        }
+        resize $inst $best
+    }
+}
+
+# Median arrival of a level with each buffer at its smallest legal size
+proc median_arrival {table} {
+    set arrivals [lsort -real [lmap {inst sizes} $table {lindex [dict values $sizes] 0}]]
+    lindex $arrivals [expr {[llength $arrivals] / 2}]
+}
+
+# Each level below the trunk is sized from the top down to the size whose
+# arrival at its loads lies nearest the earliest arrival that 90% of the
+# level can reach. Early branches then take small buffers and late ones
+# large, so that neither wire nor the number of registers in a group sets
+# a branch's arrival. Pseudo-gates take the clock gates' median arrival.
+# Sizes come from a list for each level.
+set bottom_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set leaf_sizes   {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+foreach clock {clk hclk} {
+    set table  [size_arrivals [instances_named "^clock_bottom_${clock}_"] $bottom_sizes]
+    set target [median_arrival $table]
+    equalize $table $target
+    puts [format "Buffer sizes      %s bottom level: %d buffers to %.1f ps" $clock [dict size $table] $target]
+
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set gates {}
+    foreach gate $clock_gates {
+        if {[clock_of $gate] eq $clock} {
+            lappend gates [expr {[rise_arrival [input_pin $gate]] + [cell_delay $gate] + [wire_delay $gate]}]
+        }
+    }
+    set target [lindex [lsort -real $gates] [expr {[llength $gates] / 2}]]
+    set table  [size_arrivals [lmap gate $pseudo_gates {expr {[clock_of $gate] eq $clock ? $gate : [continue]}}] $leaf_sizes]
+    equalize $table $target
+    puts [format "Buffer sizes      %s pseudo-gates: %d buffers to the gates' median of %.1f ps" $clock [dict size $table] $target]
+
+    set table  [size_arrivals [lmap leaf [instances_named {^clock_leaf_}] {expr {[clock_of $leaf] eq $clock ? $leaf : [continue]}}] $leaf_sizes]
+    set target [median_arrival $table]
+    equalize $table $target
+    puts [format "Buffer sizes      %s leaf level: %d buffers to %.1f ps" $clock [dict size $table] $target]
+}
+
+set sizes {}
+foreach inst [instances_named {^clock_}] {
+    dict incr sizes [[$inst getMaster] getName]
+}
+puts "Buffer sizes      $sizes"
 
 # ============================================================================
 # Macros on the register tree
 # ============================================================================
 
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Input pins on the nets that tree buffers alone reach from a clock root,
@@ -176,184 +523,6 @@ proc pin_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Late arrival of the rising clock edge at ss
-proc rise_arrival {iterm} {
-    set pin  [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    return [sta::time_sta_ui [$path arrival]]
-}
-
-# ============================================================================
-# Branch delays
-# ============================================================================
-
-# The tree builder puts every clock gate on one tree of its own, which
-# reaches the gates at nearly the same time, and balances each gated tree
-# by its average arrival while the trees are still unbuilt. In the first
-# release 1.2 build that left branch means from 313 to 393 ps against a
-# register mean of 360 ps, and the port registers behind the input gates
-# 50 ps early. Every branch, the ungated register tree included, is
-# therefore delayed to the latest branch mean by a chain of clock buffers
-# at its input. A chain loads only its own branch, so the passes converge.
-proc ss_latency {iterm} {
-    set pin   [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    foreach clock [dict keys $found] {
-        return [sta::time_sta_ui [dict get $found $clock ss]]
-    }
-    error "no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc mean_latency {iterms} {
-    set total 0.0
-    foreach iterm $iterms {
-        set total [expr {$total + [ss_latency $iterm]}]
-    }
-    expr {$total / [llength $iterms]}
-}
-
-# Branch inputs of a clock: each gate's clock pin and each register tree
-# root buffer's input, with the registers behind them
-proc clock_branches {block clock gates} {
-    set branches {}
-    foreach gate $gates {
-        set pin [$gate findITerm CLK]
-        if {[clock_root $pin] ne $clock} {
-            continue
-        }
-        set registers [branch_registers [[$gate findITerm GCLK] getNet]]
-        if {[llength $registers]} {
-            lappend branches [list [$gate getName] $pin $registers]
-        }
-    }
-    foreach inst [$block getInsts] {
-        if {[string match clkbuf_regs_*_$clock [$inst getName]]} {
-            set registers [branch_registers [[$inst findITerm Y] getNet]]
-            lappend branches [list [$inst getName] [$inst findITerm A] $registers]
-        }
-    }
-    return $branches
-}
-
-# Clock port ahead of a pin, through buffers and branch chains
-proc clock_root {iterm} {
-    set net [$iterm getNet]
-    while {[llength [$net getBTerms]] == 0} {
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            return ""
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    [lindex [$net getBTerms] 0] getName
-}
-
-# Chain buffers ahead of a branch input, nearest first
-proc branch_chain {iterm} {
-    set chain {}
-    while {1} {
-        set driver ""
-        foreach candidate [[$iterm getNet] getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-            }
-        }
-        if {$driver eq "" || ![string match branch_delay_* [$driver getName]]} {
-            return $chain
-        }
-        lappend chain $driver
-        set iterm [$driver findITerm A]
-    }
-}
-
-set master      [[ord::get_db] findMaster $clock_buffer]
-set stage_delay 22.0
-set tolerance   {clk 8.0 hclk 15.0}
-set chain_index 0
-set latest      {}
-
-foreach pass {1 2 3 4} {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set edits {}
-    foreach clock {clk hclk} {
-        set branches [clock_branches $block $clock $clock_gates]
-        set means    {}
-        foreach branch $branches {
-            lappend means [mean_latency [lindex $branch 2]]
-        }
-        # The latest branch of the first pass takes no chain and sets the
-        # target in every pass
-        if {![dict exists $latest $clock]} {
-            dict set latest $clock [lindex $branches [lsearch -exact $means [tcl::mathfunc::max {*}$means]] 0]
-        }
-        set target [lindex $means [lsearch -exact -index 0 $branches [dict get $latest $clock]]]
-        puts [format "Branch delays     pass %d, %s: %d branches, means %.1f to %.1f ps, target %.1f ps" \
-            $pass $clock [llength $branches] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target]
-        foreach branch $branches mean $means {
-            lassign $branch name pin registers
-            set short [expr {$target - $mean}]
-            if {abs($short) <= [dict get $tolerance $clock]} {
-                continue
-            }
-            set chain [branch_chain $pin]
-
-            # A chain already in place gives its own delay per stage
-            set step $stage_delay
-            if {[llength $chain]} {
-                set step [expr {([ss_latency $pin] - [ss_latency [[lindex $chain end] findITerm A]]) / [llength $chain]}]
-            }
-            set stages [expr {max(0, [llength $chain] + round($short / $step))}]
-            if {$stages == [llength $chain]} {
-                continue
-            }
-            lappend edits [list $name $pin $chain $stages $short]
-        }
-    }
-    if {![llength $edits]} {
-        break
-    }
-
-    foreach edit $edits {
-        lassign $edit name pin chain stages short
-        if {[llength $chain]} {
-            set feeding [[[lindex $chain end] findITerm A] getNet]
-            foreach buffer $chain {
-                set output [[$buffer findITerm Y] getNet]
-                odb::dbInst_destroy $buffer
-                if {$output ne [$pin getNet]} {
-                    odb::dbNet_destroy $output
-                }
-            }
-            set old [$pin getNet]
-            $pin disconnect
-            odb::dbNet_destroy $old
-        } else {
-            set feeding [$pin getNet]
-            $pin disconnect
-        }
-        lassign [pin_centre $pin] x y
-        for {set stage 0} {$stage < $stages} {incr stage} {
-            set buffer [odb::dbInst_create $block $master branch_delay_$chain_index]
-            set output [odb::dbNet_create $block branch_delay_net_$chain_index]
-            $output setSigType CLOCK
-            [$buffer findITerm A] connect $feeding
-            [$buffer findITerm Y] connect $output
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            set feeding $output
-            incr chain_index
-        }
-        $pin connect $feeding
-        puts [format "Branch delay      pass %d %-52s %+6.1f ps short, %d buffers" $pass $name $short $stages]
-    }
-}
-puts "Branch delays     $chain_index chain buffers placed in all"
 
 # Nearly every register sits behind a clock gate, and the few ungated
 # leaves lie far from the macro row. Each macro therefore gets a buffer
@@ -412,7 +581,7 @@ foreach feed $feeds {
 # Long clock wires, such as the ungated net that reaches the read flags
 # beside every macro, are split at the wire limit
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length $cts_wire_limit
+repair_clock_nets -max_wire_length $cts_trunk_wire
 
 detailed_placement
 check_placement -verbose
@@ -427,7 +596,9 @@ foreach entry $macro_clocks {
         [[$iterm getInst] getName] [rise_arrival $iterm] $target]
 }
 
-report_cts
+report_branch_means placement
+report_power -corner ss
+
 report_clock_skew -setup
 report_clock_latency
 puts [format "Worst setup slack %.1f ps at ss" [sta::worst_slack -corner ss -max]]

@@ -82,6 +82,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 100 -allow_congestion
 estimate_parasitics -global_routing
+report_branch_means "global route"
 repair_design -slew_margin 30 -cap_margin 10
 detailed_placement
 check_placement -verbose

@@ -337,7 +337,7 @@ def classify(core, dbu, cells):
         raise BudgetError(f"expected 8 macros, found {len(macros)}")
     marks = {}
     for name, (master, box, status, arrivals) in cells.items():
-        if name.startswith(("clkbuf_", "clkload")) or master.startswith("ICG"):
+        if name.startswith(("clock_", "macro_clock_buffer_")) or master.startswith("ICG"):
             kind = "clock"
         elif ".g_lane" in name and master.startswith("SDF"):
             kind = "lanes"

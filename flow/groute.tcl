@@ -69,5 +69,6 @@ foreach corner {ss ff} {
     puts [format "Hold  %s  WNS %8.1f ps  TNS %10.1f ps" $corner \
         [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
 }
+report_branch_means "global route"
 
 write_stage groute

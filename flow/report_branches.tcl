@@ -11,8 +11,10 @@ source [file dirname [info script]]/setup.tcl
 
 read_db $::env(BRANCH_DB)
 
-set corners [expr {[info exists ::env(BRANCH_CORNERS)] ? $::env(BRANCH_CORNERS) : "ss ff"}]
-set limit   [expr {[info exists ::env(BRANCH_LIMIT)] ? $::env(BRANCH_LIMIT) : 35.0}]
+set corners   [expr {[info exists ::env(BRANCH_CORNERS)] ? $::env(BRANCH_CORNERS) : "ss ff"}]
+set limit     [expr {[info exists ::env(BRANCH_LIMIT)] ? $::env(BRANCH_LIMIT) : 35.0}]
+set spread    [expr {[info exists ::env(BRANCH_SPREAD)] ? $::env(BRANCH_SPREAD) : 40.0}]
+set insertion [expr {[info exists ::env(BRANCH_INSERTION)] ? $::env(BRANCH_INSERTION) : 300.0}]
 
 # ============================================================================
 # Corners
@@ -215,6 +217,7 @@ foreach clock {clk hclk} {
         foreach corner $corners {
             set values [lmap sink $registers { register_latency $clock [get_full_name $sink] $corner }]
             set gate [expr {$gate_pin eq "" ? "-" : [format "%.1f" [pin_latency $gate_pin $corner]]}]
+            lappend branch_means($clock,$corner) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
             append line [format "   %-5s %6s %6.1f %6.1f %6.1f" "" $gate \
                 [tcl::mathfunc::min {*}$values] \
                 [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
@@ -266,9 +269,33 @@ foreach row [lrange [lsort -real -index 0 $rows] 0 19] {
     puts [format "  %7.1f  %-28s %-52s gate clock %6.1f" $slack $start $finish $capture]
 }
 
+# Branch spread and mean insertion of clk at the first corner
+set means   $branch_means(clk,$first)
+set width   [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+set clk_all [dict get $latency clk]
+set total   0.0
+dict for {pin corner_times} $clk_all {
+    set total [expr {$total + [ps [dict get $corner_times $first]]}]
+}
+set clk_mean [expr {$total / [dict size $clk_all]}]
 puts ""
+puts [format "Branch means of clk at %s: %.1f to %.1f ps, spread %.1f ps (limit %.0f ps)" \
+    [string toupper $first] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $width $spread]
+puts [format "Mean insertion of clk at %s: %.1f ps (limit %.0f ps)" [string toupper $first] $clk_mean $insertion]
+
+puts ""
+set verdicts {}
 if {$failed} {
-    puts "FAIL: $failed port register arrivals beyond $limit ps of their clock mean"
+    lappend verdicts "$failed port register arrivals beyond $limit ps of their clock mean"
+}
+if {$width > $spread} {
+    lappend verdicts [format "branch means of clk spread over %.1f ps" $width]
+}
+if {$clk_mean > $insertion} {
+    lappend verdicts [format "mean insertion of clk %.1f ps" $clk_mean]
+}
+if {[llength $verdicts]} {
+    puts "FAIL: [join $verdicts {; }]"
     exit 1
 }
-puts "PASS: every port register within $limit ps of its clock mean at [join $corners {, }]"
+puts "PASS: every port register within $limit ps of its clock mean at [join $corners {, }], clk branches within $spread ps, clk insertion within $insertion ps"

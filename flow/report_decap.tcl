@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
         lappend macros [$inst getBBox]
         continue
     }
-    if {[string match clkbuf_* $name] || [string match clkload* $name]
+    if {[string match clock_* $name] || [string match macro_clock_buffer_* $name]
         || [string match ICG* [$master getName]]} {
         set kind clock
     } elseif {[string match *.g_lane* $name] && [string match SDF* [$master getName]]} {

@@ -256,3 +256,98 @@ proc m7_metal_on_tracks {block reserved} {
     }
     return $clashes
 }
+
+# ============================================================================
+# Clock branches
+# ============================================================================
+
+# A branch is a clock gate, or a pseudo-gate buffer over ungated registers,
+# with the registers that clock buffers reach from its output
+proc branch_registers {net} {
+    set registers {}
+    set pending   [list $net]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            } elseif {![[$inst getMaster] isBlock]} {
+                lappend registers $iterm
+            }
+        }
+    }
+    return $registers
+}
+
+# Branch heads below a clock port: gates and pseudo-gates that buffers
+# alone reach from it
+proc branch_heads {clock} {
+    set heads   {}
+    set pending [list [[ord::get_db_block] findNet $clock]]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {[string match ICG* $name] || [string match clock_ungated_* [$inst getName]]} {
+                lappend heads $inst
+            } elseif {[string match BUF* $name]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $heads
+}
+
+# Late rising clock arrival at ss, from the SDC's arrival procedures
+proc ss_latency {iterm} {
+    set pin   [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    foreach clock [dict keys $found] {
+        return [sta::time_sta_ui [dict get $found $clock ss]]
+    }
+    error "no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Mean register arrival at ss of every branch of a clock, as a dict
+proc branch_means {clock} {
+    sta::worst_slack_cmd max
+    set means {}
+    foreach head [branch_heads $clock] {
+        set output    [$head findITerm [expr {[string match ICG* [[$head getMaster] getName]] ? "GCLK" : "Y"}]]
+        set registers [branch_registers [$output getNet]]
+        if {![llength $registers]} {
+            continue
+        }
+        set total 0.0
+        foreach iterm $registers {
+            set total [expr {$total + [ss_latency $iterm]}]
+        }
+        dict set means [$head getName] [expr {$total / [llength $registers]}]
+    }
+    return $means
+}
+
+proc report_branch_means {label} {
+    foreach clock {clk hclk} {
+        set means  [branch_means $clock]
+        set values [dict values $means]
+        set sorted [lsort -real -stride 2 -index 1 $means]
+        puts [format "Branch means      %s, %s: %d branches, %.1f to %.1f ps, spread %.1f ps, register mean %.1f ps at ss" \
+            $label $clock [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+            [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] [mean_clock_arrival $clock ss]]
+        foreach {name mean} [concat [lrange $sorted 0 5] [lrange $sorted end-5 end]] {
+            puts [format "                  %-60s %6.1f ps" $name $mean]
+        }
+    }
+}
