@@ -178,6 +178,27 @@ E12  A 98-load net read 155 ps of slew    medium   Slew is repaired once more on
      on the placement estimate and                 global route with 30% margin       (slew at FF)
      324 ps at FF once extracted, over             (plan 7.5). Run 14: worst data
      the 320 ps limit.                             slew 236.4 ps at FF.
+E13  A gate clone shares the enable net,  medium   The enable paths are repaired      signoff slack
+     so the clones of the weight gate              from the tree stage on like any    (setup/func/SS),
+     load one enable over 20 times, and            data path, and the ECO stage       make branch-report
+     the port to enable paths, the                 gives a gate within 10 ps its      (enable table)
+     tightest of the block, grow a tree.           SLVT twin (plan 5.5, 7.5).
+E14  Clock buffer sizes are chosen by     medium   Every port register must lie       make branch-report
+     arrival at SS alone. A BUFx2 and a            within 35 ps of its clock's mean   (SS, TT and FF),
+     BUFx12 scale differently to FF, so            at SS, TT and FF, and the branch   signoff clocks
+     branches balanced at SS can part at           report reads all three corners.    (port_skew)
+     FF and break the port skew.
+E15  Clones and pseudo-gates move         medium   Clones share SE, so every clone    make signoff
+     registers off their gate's net. A             is open in shift. The shift        (scansim on the final
+     clone left without SE, or a                   simulation runs every chain on     database, gatesim)
+     register moved to the wrong gate,             the final database, and gate-level
+     would break shift or function.                simulation runs the final netlist.
+E16  Threshold swaps on the routed        medium   Clock cells, spares and ties keep  signoff slack and
+     database slow data paths. A swap on           their flavour. The stage checks    electrical, make
+     a clock cell would move skew at               setup at SS, TT and FF, hold, slew vt-swap (its own
+     every corner, and a weaker RVT                and capacitance after each round   guards, plan 7.6)
+     driver can break the slew limit.              and reverts the cells below its
+                                                   guards.
 ==== ==================================== ======== ================================== ======================
 
 2 Checked and found sound

@@ -68,6 +68,19 @@ corner   = "$ir_corner"
 figure = "ir_drop_pct"
 max    = 1.5
 
+# Release 1.3 lowers the logic power at the same workload. Release 1.2
+# (run 14) drew 12.446 mW outside the macros (79.108 mW less 66.662 mW)
+# and 3.339 mW in the clock network at SS. The bounds are 90% and 80% of
+# those figures.
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 11.201
+
+[[goal]]
+figure = "clock_power_mw"
+max    = 2.671
+
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
