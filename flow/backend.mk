@@ -95,11 +95,12 @@ POWER_REPORT    ?= $(SIGNOFF_DIR)/report.json
 POWER_INSTANCES ?= $(SIGNOFF_DIR)/power/instances.tsv
 POWER_NETLIST   ?= $(FINAL_DIR)/diffa_cae.v
 POWER_SPLIT     ?= u_datapath
+POWER_LIMITS    ?= signoff/diffa_cae.limits.toml
 
 power-classes:
 	@mkdir -p $(REPORT_DIR)
 	python3 flow/power_classes.py --report $(POWER_REPORT) --instances $(POWER_INSTANCES) \
-	    --netlist $(POWER_NETLIST) --sdc $(SDC) $(addprefix --split ,$(POWER_SPLIT)) \
+	    --netlist $(POWER_NETLIST) --sdc $(SDC) --limits $(POWER_LIMITS) $(addprefix --split ,$(POWER_SPLIT)) \
 	    | tee $(REPORT_DIR)/power_classes.rst
 
 # The table must refuse a missing column, a short line, an instance that
@@ -107,7 +108,8 @@ power-classes:
 # report whose clock power holds the registers' clock pins
 POWER_CASES  := tests/cases/power_classes
 POWER_GOOD   := --report $(POWER_CASES)/report.json --instances $(POWER_CASES)/instances.tsv \
-                --netlist $(POWER_CASES)/netlist.v --sdc $(POWER_CASES)/clocks.sdc --split u_datapath
+                --netlist $(POWER_CASES)/netlist.v --sdc $(POWER_CASES)/clocks.sdc \
+                --limits $(POWER_CASES)/limits.toml --split u_datapath
 
 power-classes-selftest:
 	python3 flow/power_classes.py $(POWER_GOOD) | tail -1

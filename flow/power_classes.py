@@ -8,6 +8,7 @@ import json
 import math
 import re
 import sys
+import tomllib
 from collections import Counter, defaultdict
 from decimal import Decimal
 from pathlib import Path
@@ -21,6 +22,7 @@ STANDARD  = re.compile(r"^(\w+?)_ASAP7_75t_(L|SL|R|SRAM)$")
 FLAVOURS  = {"L": "LVT (_L)", "SL": "SLVT (_SL)", "R": "RVT (_R)", "SRAM": "SRAM (_SRAM)"}
 REGISTER  = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
 OUTPUTS   = {"Y", "GCLK", "Q", "QN", "CON", "SN", "H", "L"}
+PHYSICAL  = re.compile(r"^(FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_(L|SL|R|SRAM)$")
 
 # Nets of more loads than this join no unit, since clock, reset and scan
 # enable trees reach every unit
@@ -386,12 +388,19 @@ def classify(rows, netlist, sdc_path, split):
                 clock_nets.update(netlist.net(net) for net in nets)
     unit = units(netlist, on_net, tie_nets | clock_nets, split)
 
-    missing = [row["instance"] for row in rows if row["instance"] not in netlist.master]
+    # Fill, decap and tap cells are left out of the netlist and carry no
+    # power, so only they may be missing from it
+    missing = [row["instance"] for row in rows
+               if row["instance"] not in netlist.master and not PHYSICAL.match(row["cell"])]
     if missing:
         raise PowerError(f"{len(missing)} instances of the power table are not in the netlist, "
                          f"for example {missing[0]}")
     for row in rows:
         name = row["instance"]
+        if name not in netlist.master:
+            row["flavour"] = STANDARD.match(row["cell"]).group(2)
+            row["class"], row["group"] = "Fill, decap and tap", "combinational"
+            continue
         if netlist.master[name] != row["cell"]:
             raise PowerError(f"{name} is {row['cell']} in the power table and "
                              f"{netlist.master[name]} in the netlist")
@@ -456,8 +465,21 @@ def share(part, whole):
     return f"{100.0 * part / whole:.1f}" if whole else "-"
 
 
-def report(figures, status, rows):
+def read_macro_mw(path):
+    """Power that the sign-off adds to each instance of a macro (mW)."""
+    path = need(path, "sign-off limits")
+    try:
+        limits = tomllib.loads(path.read_text())
+    except tomllib.TOMLDecodeError as error:
+        raise PowerError(f"{path} is not TOML: {error}")
+    return limits.get("power", {}).get("macro_mw", {})
+
+
+def report(figures, status, rows, macro_mw):
     """The three tables and the checks; returns the text and the failures."""
+    # The sign-off adds power.macro_mw to each macro's figure in the report
+    # and not in instances.tsv
+    estimate = sum(macro_mw.get(row["cell"], 0.0) for row in rows if row["class"] == "Macros")
     power = figures["power_mw"][0]
     logic = power - figures["macro_power_mw"][0]
     out = []
@@ -499,7 +521,10 @@ def report(figures, status, rows):
             lines.append(["Logic power", str(len(standard))]
                          + [f"{total(standard, column):.3f}" for column in COMPONENTS]
                          + [share(total(standard, "total_w"), logic)])
-    lines.append(["Total", str(len(rows))] + [f"{total(rows, column):.3f}" for column in COMPONENTS]
+    if estimate:
+        lines.append(["Macros, power.macro_mw", "-", "-", "-", "-", f"{estimate:.3f}", "-"])
+    lines.append(["Total", str(len(rows))] + [f"{total(rows, column):.3f}" for column in COMPONENTS[:3]]
+                 + [f"{total(rows, 'total_w') + estimate:.3f}"]
                  + ["-"])
     out.append(table(["Class", "Cells", "Internal (mW)", "Switching (mW)", "Leakage (mW)",
                       "Total (mW)", "Share (%)"], lines, "<>>>>>>"))
@@ -537,8 +562,10 @@ def report(figures, status, rows):
     failures = []
     for key, members, column in checks:
         value, figure_rounding = figures[key]
-        found = total(members, column)
-        allowed = figure_rounding + rounding(members, column)
+        found = total(members, column) + (estimate if key in ("power_mw", "macro_power_mw") else 0.0)
+        # The tool sums in single precision, so one part in a million of
+        # the figure is allowed besides the printed rounding
+        allowed = figure_rounding + rounding(members, column) + 1e-6 * abs(value)
         verdict = "pass" if abs(found - value) <= allowed else "FAIL"
         lines.append([key, f"{value:.4f}", f"{found:.4f}", f"{found - value:+.4f}", f"{allowed:.4f}",
                       verdict])
@@ -549,7 +576,7 @@ def report(figures, status, rows):
     groups_sum = sum(figures[key][0] for key in ("macro_power_mw", "clock_power_mw", "sequential_power_mw",
                                                  "combinational_power_mw", "pad_power_mw") if key in figures)
     allowed = sum(figures[key][1] for key in figures if key not in ("power_mw", "leakage_power_mw"))
-    allowed += figures["power_mw"][1]
+    allowed += figures["power_mw"][1] + 1e-6 * power
     verdict = "pass" if abs(groups_sum - power) <= allowed else "FAIL"
     lines.append(["groups against power_mw", f"{power:.4f}", f"{groups_sum:.4f}",
                   f"{groups_sum - power:+.4f}", f"{allowed:.4f}", verdict])
@@ -557,7 +584,7 @@ def report(figures, status, rows):
         failures.append(f"the report's groups add up to {groups_sum:.4f} mW against power_mw {power:.4f} mW")
 
     parts = sum(total(rows, column) for column in ("internal_w", "switching_w", "leakage_w"))
-    allowed = sum(rounding(rows, column) for column in COMPONENTS)
+    allowed = sum(rounding(rows, column) for column in COMPONENTS) + 1e-6 * total(rows, "total_w")
     verdict = "pass" if abs(parts - total(rows, "total_w")) <= allowed else "FAIL"
     lines.append(["internal + switching + leakage", f"{total(rows, 'total_w'):.4f}", f"{parts:.4f}",
                   f"{parts - total(rows, 'total_w'):+.4f}", f"{allowed:.4f}", verdict])
@@ -566,7 +593,7 @@ def report(figures, status, rows):
 
     out.append("The class sums are checked against the report in the following table. Clock is "
                "clock tree buffers and clock gates, sequential is registers and spare registers, and "
-               "the allowance is the rounding of the printed figures.")
+               "the allowance is the rounding of the printed figures plus one part in a million.")
     out.append("")
     out.append(table(["Figure", "Report (mW)", "Classes (mW)", "Difference (mW)", "Allowed (mW)",
                       "Result"], lines, "<>>>><"))
@@ -583,6 +610,7 @@ def main():
     parser.add_argument("--instances", required=True, help="sign-off power/instances.tsv")
     parser.add_argument("--netlist", required=True, help="final netlist of the same database")
     parser.add_argument("--sdc", required=True, help="SDC whose create_clock ports root the clock network")
+    parser.add_argument("--limits", required=True, help="limits file with the sign-off's power.macro_mw")
     parser.add_argument("--split", action="append", default=[],
                         help="unit whose logic is given by its own units")
     args = parser.parse_args()
@@ -592,7 +620,7 @@ def main():
         rows = read_instances(args.instances)
         netlist = Netlist(args.netlist)
         classify(rows, netlist, args.sdc, args.split)
-        text, failures = report(figures, status, rows)
+        text, failures = report(figures, status, rows, read_macro_mw(args.limits))
     except PowerError as error:
         print(f"power_classes: FAIL {error}", file=sys.stderr)
         return 1
