@@ -704,7 +704,9 @@ stay as they are and only the GDS changes. The stage extracts
 ``droute.odb``, reads the SDC after the extraction (section 7.5), times SS,
 TT and FF in one session and writes ``vt_swap.odb``, which the ECO stage
 reads. Every stage before it reads the RVT Liberty as dont_use and has no
-RVT cell in its database, since the RVT LEF joins the database only here.
+RVT master in its database, since the RVT LEF joins the database only
+here. The repair and ``cts_repair`` stages, run again on release 1.2's
+inputs with these settings, wrote byte-identical databases.
 
 The rounds take the cells whose worst path has at least 300, 200, 150, 100,
 80, 60, 50, 40, 35 and 30 ps of slack. After each round the cells of the
@@ -765,6 +767,32 @@ and +1.7 ps at FF, as in run 14, where one delay cell for that hold miss
 made it route every net again. On ``vt_swap.odb`` it read setup +14.2 ps
 at SS, hold +11.6 ps at SS and +5.2 ps at FF, changed no cell, and passed
 the database on with its routes.
+
+The sign-off's timing was run on two finished databases of the same
+routes: ``droute.odb`` taken straight to the finish stage, and the
+database of the threshold mix through the ECO and finish stages. Its
+figures are given in the following table. The mixed database also passed
+the sign-off's placement, routing, DRC and LVS checks, with 34,729 markers
+in the rules that stock blocks break (release 1.2: 34,717). Its power
+check was not part of that run.
+
+=============================== ================ ================
+Sign-off figure (ps)            Without the mix  With the mix
+=============================== ================ ================
+Setup, ``func``, SS, TT, FF     +12.7, +119.2,   +13.3, +119.8,
+                                +176.0           +176.5
+Hold, ``func``, SS, TT, FF      +26.3, +15.1,    +26.1, +14.8,
+                                +7.8             +7.6
+Hold, ``shift``, SS, TT, FF     -2.7, +1.3,      +10.9, +8.0,
+                                +1.9             +5.4
+Worst slew, SS                  288.2            288.4
+=============================== ================ ================
+
+The hold miss without the mix is the scan link from ``scan_in[14]`` into
+``spare_band_r1_c7_flop_0``, which the mix delays. The later stages and
+views read the RVT Liberty, LEF and GDS. Of these, the ECO and finish
+stages and the GDS merge were run here, and the metal-only stage and the
+views were not.
 
 8 Measured at first synthesis
 =============================
