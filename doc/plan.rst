@@ -773,20 +773,23 @@ routes: ``droute.odb`` taken straight to the finish stage, and the
 database of the threshold mix through the ECO and finish stages. Its
 figures are given in the following table. The mixed database also passed
 the sign-off's placement, routing, DRC and LVS checks, with 34,729 markers
-in the rules that stock blocks break (release 1.2: 34,717). Its power
-check was not part of that run.
+in the rules that stock blocks break (release 1.2: 34,717). The leakage
+row sums the sign-off's power per instance at SS without the macros, with
+the workload's activity.
 
-=============================== ================ ================
-Sign-off figure (ps)            Without the mix  With the mix
-=============================== ================ ================
-Setup, ``func``, SS, TT, FF     +12.7, +119.2,   +13.3, +119.8,
-                                +176.0           +176.5
-Hold, ``func``, SS, TT, FF      +26.3, +15.1,    +26.1, +14.8,
-                                +7.8             +7.6
-Hold, ``shift``, SS, TT, FF     -2.7, +1.3,      +10.9, +8.0,
-                                +1.9             +5.4
-Worst slew, SS                  288.2            288.4
-=============================== ================ ================
+================================= ================ ================
+Sign-off figure                   Without the mix  With the mix
+================================= ================ ================
+Setup ``func`` SS, TT, FF (ps)    +12.7, +119.2,   +13.3, +119.8,
+                                  +176.0           +176.5
+Hold ``func`` SS, TT, FF (ps)     +26.3, +15.1,    +26.1, +14.8,
+                                  +7.8             +7.6
+Hold ``shift`` SS, TT, FF (ps)    -2.7, +1.3,      +10.9, +8.0,
+                                  +1.9             +5.4
+Worst slew at SS (ps)             288.2            288.4
+Leakage at SS (mW)                0.868            0.423 (-51.2%)
+Total power at SS (mW)            79.11            78.18
+================================= ================ ================
 
 The hold miss without the mix is the scan link from ``scan_in[14]`` into
 ``spare_band_r1_c7_flop_0``, which the mix delays. The later stages and

@@ -4,7 +4,6 @@
 
 source [file dirname [info script]]/setup.tcl
 
-set start [clock seconds]
 read_db $pnr_dir/droute.odb
 
 # RVT joins the database here. Extraction drops the router's patches, so
@@ -54,6 +53,8 @@ unset_dont_use [get_lib_cells */*_ASAP7_75t_R]
 # 1.4 ps better than the sign-off did.
 set setup_guard 20.0
 set hold_guard  5.0
+
+# Rounding allowance of the guards
 set tolerance   0.05
 
 # Slew at every pin of a net that a swapped cell drives or loads stays
@@ -442,4 +443,3 @@ dict for {name cell} $swaps {
 puts "Threshold swaps   $changed cells, routing kept"
 write_stage vt_swap $fresh
 file delete $pnr_dir/vt_swap_base.odb
-puts "vt_swap [expr {[clock seconds] - $start}] s"
