@@ -705,8 +705,9 @@ stay as they are and only the GDS changes. The stage extracts
 TT and FF in one session and writes ``vt_swap.odb``, which the ECO stage
 reads. Every stage before it reads the RVT Liberty as dont_use and has no
 RVT master in its database, since the RVT LEF joins the database only
-here. The repair and ``cts_repair`` stages, run again on release 1.2's
-inputs with these settings, wrote byte-identical databases.
+here. The stages ``repair``, ``cts``, ``cts_repair`` and ``groute``, run
+again on release 1.2's inputs with these settings, wrote byte-identical
+databases.
 
 The rounds take the cells whose worst path has at least 300, 200, 150, 100,
 80, 60, 50, 40, 35 and 30 ps of slack. After each round the cells of the
