@@ -21,8 +21,14 @@ set setup_margin 10
 set hold_margin  25
 
 # Long nets that the placement estimate underrated, such as a BUFx24
-# driving 122 loads at 0.44 ns of slew in the first routed run
+# driving 122 loads at 0.44 ns of slew in the first routed run. The gate
+# clones load scan_en where the repair stage buffered it for their gate
+# alone (their SE pins reached 411 ps of slew at SS in the first build of
+# the new tree). The resizer leaves constant nets alone, so the case on
+# scan_en is lifted here as in repair.tcl.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
@@ -83,7 +89,9 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 100 -allow_congestion
 estimate_parasitics -global_routing
 report_branch_means "global route"
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 30 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 
