@@ -162,6 +162,27 @@ set block   [ord::get_db_block]
 set changed [apply_edits $block $edits $eco_file]
 puts "Changed nets      [llength $changed]"
 
+# A held wire can leave a changed net's pin without access, as the tie net
+# of metal revision bit 3 did beside the interrupt register's new inputs
+# on release 1.3 (run 18). Nets named in free_nets beside the change file
+# are routed again with the changed nets, one name to a line.
+set free_file [file join [file dirname $eco_file] free_nets]
+if {[file exists $free_file]} {
+    set handle [open $free_file]
+    foreach line [split [read $handle] \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match #* $name]} {
+            continue
+        }
+        if {[$block findNet $name] eq "NULL"} {
+            error "$free_file: no net $name"
+        }
+        lappend changed $name
+        puts "Freed net         $name"
+    }
+    close $handle
+}
+
 set dbu [[$block getTech] getDbUnitsPerMicron]
 set window_margin [expr {10 * $dbu}]
 
