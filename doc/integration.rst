@@ -16,9 +16,12 @@ has no hardened partitions inside, so its timing views describe it
 completely. The ports, registers and behaviour are specified in the Diffa-CAE
 interface specification, and the implementation in the Diffa-CAE plan.
 
-Figures in these notes come from the sign-off of run 14, release 1.2
-(commit 606cb18 built, runs/14_release_1_2.rst), unless another run is
-named. The size of the block is given in the following table.
+Figures in these notes come from the sign-off of run 17, release 1.3
+(commit 58ed89f built, runs/17_release_1_3.rst), unless another run is
+named. Release 1.3 keeps the RTL, ports, pins, outline and views of release
+1.2 and changes the clock trees and the threshold flavours of the cells, so
+its layout and its timing views differ (sections 2.2, 6 and 8). The size of
+the block is given in the following table.
 
 =============== =============================================================
 Item            Value
@@ -26,8 +29,8 @@ Item            Value
 Die             201.960 x 151.470 um, fixed at RTL freeze
 Core            197.640 x 147.150 um, 2.160 um inside the die on every side
 Macros          eight, 9,799 um2, in one row along the north core edge
-Standard cells  46,701 placed, 57.7% utilization with the macros, with
-                728 spare cells and 37,985 decap cells
+Standard cells  46,027 placed, 57.2% utilization with the macros, with
+                728 spare cells and 38,476 decap cells
 =============== =============================================================
 
 2 Clocks
@@ -61,22 +64,23 @@ its registers, from the clock port, on the routed and extracted block
 arrival, and the Liberty views hold it in their arcs. The SoC's clock tree
 must balance each clock pin of the block as a sink with this delay, so that
 the SoC's registers at the other end of each port see the same edge. The
-figures of run 14 in ``func`` are given in the following table, with the
+figures of run 17 in ``func`` are given in the following table, with the
 number of port registers of each clock and the largest deviation of their
 arrival from the mean at SS.
 
 ===== ======= ======= ======= ============== ============================
 Clock SS (ns) TT (ns) FF (ns) Port registers Largest deviation at SS (ps)
 ===== ======= ======= ======= ============== ============================
-clk     0.376   0.281   0.228            571                         17.8
-hclk    0.200   0.149   0.121            847                          6.9
+clk     0.259   0.196   0.161            571                         16.3
+hclk    0.205   0.155   0.127            847                          7.4
 ===== ======= ======= ======= ============== ============================
 
 SS is 0.63 V at 100 C, TT 0.70 V at 25 C and FF 0.77 V at 0 C.
-The largest deviation for ``clk`` is 14.5 ps at TT and 12.1 ps at FF. The
-insertion delay of ``clk`` rose from 0.334 ns at SS in run 11, because
-every branch is now delayed to the latest one (Diffa-CAE plan, section
-5.5).
+The largest deviation for ``clk`` is 12.7 ps at TT and 10.7 ps at FF. The
+insertion delay of ``clk`` fell from 0.376 ns at SS in release 1.2 (run 14),
+because the trees are built from their loads with no delay chains
+(Diffa-CAE plan, section 5.5). A SoC tree balanced to release 1.2's views
+must be balanced again to release 1.3's.
 
 3 Resets
 ========
@@ -258,7 +262,7 @@ The static IR drop is judged by the sign-off at SS (0.63 V, 100 C), with
 the power of the workload run of the testbench on the final netlist in
 ``func``, fed from the block's M9 pin straps as ideal supplies. It covers
 the drop inside the block only. The TT figures come from a run of the same
-check at TT (``make ir-typical``). The figures of run 14 (release 1.2) are
+check at TT (``make ir-typical``). The figures of run 17 (release 1.3) are
 given in the following table. The current is the power divided by the
 supply, and the worst point of each rail is given by the instance there and
 its position.
@@ -266,10 +270,10 @@ its position.
 ==== ====== ========== ============ ========= ======== ======================================
 Rail Corner Power (mW) Current (mA) Drop (mV) Drop (%) Worst point (um)
 ==== ====== ========== ============ ========= ======== ======================================
-VDD  SS           79.1        125.6      4.17     0.66 clock buffer (21.8, 76.4)
-VSS  SS           79.1        125.6      5.16     0.82 ``u_colstate1`` VSS pin (183.2, 107.2)
-VDD  TT           80.9        115.6      4.33     0.62 clock buffer (21.8, 76.4)
-VSS  TT           80.9        115.6      4.65     0.66 ``u_colstate1`` VSS pin (183.2, 107.2)
+VDD  SS           77.6        123.1      4.10     0.65 ``u_rev_side0`` VDD pin (27.6, 128.4)
+VSS  SS           77.6        123.1      5.16     0.82 ``u_colstate1`` VSS pin (183.2, 107.2)
+VDD  TT           79.8        113.9      4.27     0.61 clock buffer (21.8, 148.8)
+VSS  TT           79.8        113.9      4.65     0.66 ``u_colstate1`` VSS pin (183.2, 107.2)
 ==== ====== ========== ============ ========= ======== ======================================
 
 The macros draw 66.7 mW of this power, and the IR figures assume what the
@@ -289,7 +293,7 @@ fakeram7_256x32       4 2.82            3.0                5.82
 ================= ===== =============== ================== ==============
 
 The drop at a macro is the drop at its supply pins, which the solver joins
-as one terminal. The drops of run 14 at SS by macro class are given in the
+as one terminal. The drops of run 17 at SS by macro class are given in the
 following table (``make macro-ir``, flow/macro_ir.py, from the sign-off's
 node voltages). They are estimates, as above.
 
@@ -297,14 +301,13 @@ node voltages). They are estimates, as above.
 Macro class       Count VDD drop (mV)     VSS drop (mV)
 ================= ===== ================= =================
 fakeram7_256x256      2 3.94 to 4.02      3.77 to 5.16
-fakeram_256x128       2 3.40 to 3.91      3.80 to 3.97
-fakeram7_256x32       4 3.79 to 4.10      4.14 to 4.69
+fakeram_256x128       2 3.40 to 3.90      3.80 to 3.96
+fakeram7_256x32       4 3.78 to 4.10      4.12 to 4.69
 ================= ===== ================= =================
 
 The worst VSS drop of the block lies at the VSS terminal of
-``u_colstate1``, the east macro of the 256x256 class. Run 13 gave the
-same figures to 0.01 mV, since the macros draw 66.7 mW of the 79 mW in
-both.
+``u_colstate1``, the east macro of the 256x256 class. Runs 13 and 14 gave
+the same figures to 0.02 mV, since the macros draw 66.7 mW in every run.
 
 6.3 Share of the IR budget
 --------------------------
@@ -312,12 +315,12 @@ both.
 Static IR drop is at most 3% per rail. In the SoC the drop of its own grid
 down to the block's M9 pins adds to the block's figure. The block keeps at
 most half (1.5%, a goal of the sign-off configuration), and the SoC's grid
-must hold its drop to the share in the following table (run 14).
+must hold its drop to the share in the following table (run 17).
 
 ==== ==================== ====================
 Rail Left at SS (0.63 V)  Left at TT (0.70 V)
 ==== ==================== ====================
-VDD  2.34% (14.7 mV)      2.38% (16.7 mV)
+VDD  2.35% (14.8 mV)      2.39% (16.7 mV)
 VSS  2.18% (13.7 mV)      2.34% (16.4 mV)
 ==== ==================== ====================
 
@@ -328,8 +331,8 @@ VDD drop was 3.19%.
 ======
 
 The block is full scan, with 6,562 scan flip-flops in 16 chains, the 52
-spare flops among them. The chains of run 14 are listed in the following
-table.
+spare flops among them. The chains are stitched before the clock tree, so
+runs 14 and 17 have the same chains, listed in the following table.
 
 ======= ===== ============== =======================
 Chains  Flops Lockup latches Domains along the chain
@@ -413,7 +416,7 @@ View                        Written by        Read back
 ``diffa_cae_shift.sdc``     ``views_sdc.tcl`` the same in ``shift``
 =========================== ================= ================================
 
-All nine views of run 14 passed their read-back. The reference model is handed
+All nine views of run 17 passed their read-back. The reference model is handed
 over as ``model/diffa_model.py`` (section 9).
 
 8.2 Notes on the views
@@ -424,7 +427,10 @@ over as ``model/diffa_model.py`` (section 9).
   in a session that has only its own corner loaded, because with both
   corners loaded the fast view took the slow clock-to-output. The SDC it is
   written from has no driving cells, so the arcs hold no port driver delay.
-  The arcs include the clock insertion delay of section 2.2.
+  The arcs include the clock insertion delay of section 2.2, which release
+  1.3 lowered by 117 ps at SS for ``clk``, so its views replace release
+  1.2's. The views hold no power data; the block's power is given in
+  section 6.
 * Arcs through the SRAM macros rest on the macros' typical-only Liberty and
   are estimates at both corners.
 * The LEF has CLASS BLOCK and no SYMMETRY, so the block is placed in R0 only
@@ -447,11 +453,11 @@ database. It judges every rule except those that stock ASAP7 blocks also
 break. The deck ran its 258 rules on 68 of the die's 336 windows of 10 um, so
 the counts below cover those windows only.
 
-Run 14 passed this check. No judged rule has a marker, and no wire, via or
+Run 17 passed this check. No judged rule has a marker, and no wire, via or
 pin of the database is missing from the GDS. The markers in the rules that
-are not judged (``drc_stock_markers``) number 34,717 in run 14, in 16 rules
-(run 11: 34,546 in 17 rules). They are counted by rule in the following
-table.
+are not judged (``drc_stock_markers``) number 34,618 in run 17 (run 14:
+34,717 in 16 rules, run 11: 34,546 in 17 rules). The counts of run 14 by
+rule are given in the following table.
 
 =============== ======= ========================================
 Rule            Markers Check
@@ -642,9 +648,9 @@ section 10).
 
 DECAP cells fill the row gaps before routing, first where the grid solve
 finds the worst drop, and leave six sites at the east end of every gap for
-later repair. Filler cells take the rest after routing. Run 11 holds
-38,134 decap cells with 127.4 pF at SS (146.5 pF at TT), which add 0.79 uW
-of leakage at SS. The plan budgets 253 pF at SS (Diffa-CAE plan, section
+later repair. Filler cells take the rest after routing. Run 17 holds
+38,476 decap cells with 128.0 pF at SS (147.3 pF at TT), 491 more than run
+14, in the rows that the smaller clock tree freed. The plan budgets 253 pF at SS (Diffa-CAE plan, section
 11.2): the 5.79 pC that the logic draws above its average current in a
 core cycle, over a droop allowance of 18.9 mV between the rails, less the
 52.9 pF of nets that do not switch. The placed decap misses that budget,

@@ -420,6 +420,23 @@ the sign-off's extraction and fails beyond any of these limits.
 Release 1.2 balanced the tree builder's trees with 49 buffers in chains,
 set on the placement estimate. Its mean arrival of ``clk`` at SS was
 375.6 ps, and its branch means spread over 60 ps after routing (run 14).
+Run 17 (release 1.3) builds 700 clock buffers and 310 gates (run 14: 993
+and 152). The results on the sign-off's extraction are given in the
+following table.
+
+================================= ========== ========== ==========
+Figure at SS                      Target     Run 14     Run 17
+================================= ========== ========== ==========
+Mean arrival of ``clk``           300 ps     375.6 ps   259.3 ps
+Branch means of ``clk``, spread   40 ps      59.8 ps    52.5 ps
+Port registers from the mean      35 ps      17.8 ps    16.3 ps
+Clock power, workload             2.671 mW   3.339 mW   2.702 mW
+================================= ========== ========== ==========
+
+The branch spread is missed. The gates' own clock arrivals spread over
+32 ps, because the quarters of the top tree have equal depth but not equal
+wire, and routing added 10 ps to the 42.5 ps of the global route. The
+clock power is missed by 1.1%.
 
 6 Floorplan
 ===========
@@ -795,8 +812,14 @@ Total power at SS (mW)            79.11            78.18
 The hold miss without the mix is the scan link from ``scan_in[14]`` into
 ``spare_band_r1_c7_flop_0``, which the mix delays. The later stages and
 views read the RVT Liberty, LEF and GDS. Of these, the ECO and finish
-stages and the GDS merge were run here, and the metal-only stage and the
-views were not.
+stages and the GDS merge were run on that database.
+
+In run 17 (release 1.3) the stage moved 31,598 cells and left 63.5% of the
+logic cells RVT, 34.7% LVT and 1.8% SLVT, with setup at SS from +5.5 to
++7.9 ps and hold at FF from +9.7 to +9.6 ps in its own timing. The
+sign-off read the standard cells' leakage at SS at 0.386 mW against run
+14's 0.868 mW (-55.5%), and the views and the metal-only stage read the
+RVT cells (runs/17_release_1_3.rst and runs/18_eco_rehearsal_1_3.rst).
 
 8 Measured at first synthesis
 =============================

@@ -11,91 +11,99 @@ and the previous guide row.
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed block of run 14: the macro row
+The picture shows the routed block of run 17 (release 1.3): the macro row
 along the north edge, the datapath below it, the input stream on the west
 edge, the output stream on the east edge and the AHB, clock and scan pins on
 the south edge.
 
 ## Status
 
-**Release 1.2 is signed off: commit 4688c52.** It adds run 14's record
-(`runs/signoff.csv`) and documents to commit 606cb18, whose clean
-`make signoff` (emptied build folder, 8 threads) is run 14. `--record` and
-`--release` on that database gave SIGNOFF PASS, with nothing pending.
-Release 1.1 (commit 9885366, run 09) and release 1.0 (commit 077234b) stay
-buildable from their commits.
+**Release 1.3 (commit @@REL@@) is not signed off: two of its targets are
+open.** It lowers the logic power at the same RTL, clock, outline, limits
+and workload as release 1.2. The clock trees are built from their loads
+with gate clones and no delay chains (doc/plan.rst, section 5.5), and a
+stage on the routed database moves data cells with slack to RVT
+(doc/plan.rst, section 7.6). Run 17 is its clean build, see
+[runs/17_release_1_3.rst](runs/17_release_1_3.rst), and run 18 the
+metal-only ECO rehearsal on its database,
+[runs/18_eco_rehearsal_1_3.rst](runs/18_eco_rehearsal_1_3.rst).
 
-Release 1.2 adds what a late fix without a new base layer set needs: the
-read-only `ID` register (block code, release and an 8-bit metal revision
-from tie cells placed beside their loads), 728 spare cells in 52 clusters
-whose spare flops sit on the scan chains, DECAP cells in the row gaps, and
-a metal-only ECO stage with its own check. Its clock tree delays every
-clock gate branch to the latest branch (doc/plan.rst, section 5.5), and its
-flow reads the port budgets as the sign-off does and repairs slew on a
-global route (doc/plan.rst, section 7.5). See
-[runs/14_release_1_2.rst](runs/14_release_1_2.rst), the rehearsal of a
-metal-only ECO on its database in
-[runs/15_eco_rehearsal_1_2.rst](runs/15_eco_rehearsal_1_2.rst), and the
-table of runs in [runs/index.rst](runs/index.rst).
+The open targets stand in `signoff/pending`:
 
-The verdicts of run 14 are given in the following table.
+- Clock power at SS is 2.702 mW against the goal of 2.671 mW (80% of
+  release 1.2's 3.339 mW), so 80.9%.
+- The branch means of `clk` spread over 52.5 ps at SS after routing
+  against 40 ps (release 1.2: 59.8 ps).
+
+**Release 1.2 (commit 4688c52, run 14) is the last signed-off release**,
+and releases 1.0 (077234b) and 1.1 (9885366) stay buildable from their
+commits. The RTL is unchanged since release 1.2, and the `ID` register
+still reads release 0x12.
+
+The verdicts of run 17 are given in the following table.
 
 | Run | Verdict |
 |---|---|
-| `make signoff` | SIGNOFF FAIL, 27 passed; failed record only: wire length 261,138 um against run 09's 255,171 um (2.3%, the check allows 2%) |
-| `--record` | SIGNOFF PASS, 27 passed, run 14's figures written to `runs/signoff.csv` |
-| `--release` | SIGNOFF PASS, 28 passed, nothing open |
-| clocks | 16 of 16, port register skew of `clk` 17.8, 14.5 and 12.1 ps at SS, TT and FF |
+| `make signoff` | SIGNOFF FAIL, 26 passed; failed the clock power goal (2.702 mW, at most 2.671 mW) and the record (cell area 2.2% below run 14's, and the new logic power figure) |
+| `--record` | @@RECORD@@ |
+| `--release` | @@RELEASE@@ |
+| goals | logic power 10.912 mW against at most 11.201 mW (87.7% of release 1.2's), pass; clock power, open |
+| clocks | 16 of 16, port register skew of `clk` 16.3, 12.7 and 10.7 ps at SS, TT and FF |
 | check-floorplan, scan shift simulation, four-state check | pass (26 of 26 items, 16 chains of 410 or 411 flops with the 52 spare flops) |
 | `make views` | 9 views written and read back, 0 failed |
-| `make ir-typical` | power and IR drop at TT pass (VDD 0.62%, VSS 0.66%) |
-| `make branch-report` | pass: every port register within 35 ps of its clock's mean at SS, TT and FF |
+| `make ir-typical` | power and IR drop at TT pass (79.8 mW, VDD 0.61%, VSS 0.66%) |
+| `make branch-report` | FAIL: branch spread of `clk` 52.5 ps (limit 40 ps); mean insertion 259.3 ps (limit 300 ps) and port registers within 35 ps pass |
 | `make spare-report` | pass: 728 of 728 spare cells, revision ties within 0.69 um of their loads |
-| `make decap-report` | pass: 127.0 pF at SS, against the plan's budget of 253 pF (missed, below) |
+| `make decap-report` | pass: 128.0 pF at SS, against the plan's budget of 253 pF (missed, below) |
+| `make power-classes` | pass: every class sum matches the sign-off's figures |
 
 Checks of the sign-off that were not applicable: frozen, antenna (no
 antenna rules in the kit), rebuilt, levels, faults, and lock in the clean
 checkout (it passes in the working tree).
 
 The RTL was frozen at commit 787dd04, with the outline fixed at 201.960 x
-151.470 um (doc/plan.rst, section 9). Release 1.2 adds the `ID` register
+151.470 um (doc/plan.rst, section 9). Release 1.2 added the `ID` register
 after the freeze for integration (doc/plan.rst, section 9.1). Figures below
-come from run 14 (commit 606cb18).
+come from run 17 (commit 58ed89f).
 
 ## Targets and results
 
-The targets of the specification are compared with the results of run 14
-(commit 606cb18) in the following table. SRAM figures rest on typical-only
-abstract models and are estimates.
+The targets of the specification, and the power targets of release 1.3,
+are compared with the results of run 17 (commit 58ed89f) in the following
+table. SRAM figures rest on typical-only abstract models and are estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock, setup at SS in `func` | 1.0 GHz, slack >= 0 | +14.1 ps (`s_axis_tuser` to the table gate's enable) |
-| Setup at TT and FF in `func` | >= 0 | +119.9 ps, +176.6 ps |
-| Hold at SS, TT and FF in `func` | >= 0 | +27.2 ps, +15.7 ps, +8.1 ps |
-| Setup and hold in `shift` | >= 0 | +4,770.6 ps, +8.1 ps at FF |
+| Core clock, setup at SS in `func` | 1.0 GHz, slack >= 0 | +9.5 ps |
+| Setup at TT and FF in `func` | >= 0 | +112.8 ps, +165.2 ps |
+| Hold at SS, TT and FF in `func` | >= 0 | +29.8 ps, +18.3 ps, +9.6 ps |
+| Setup and hold in `shift` | >= 0 | +4,732.5 ps, +9.6 ps at FF |
 | Throughput | 1000 pixels per kcycle | 1000 |
 | Bit-exact against the model | every beat | 16 of 16 bench runs, 24 of 24 gate-level runs |
-| Cells | about 52,000 (at most 104,000) | 37,971 synthesized, 46,701 placed |
-| SLVT share | <= 25% | 10.6% of placed cells |
+| Cells | about 52,000 (at most 104,000) | 37,971 synthesized, 46,027 placed |
+| SLVT share | <= 25% | 1.8% of placed cells (RVT 63.5%, LVT 34.7%) |
 | Outline | 30,590 to 30,591 um2, 4:3 | 201.960 x 151.470 um = 30,590.9 um2 |
-| Utilization after routing | | 57.7% |
-| Static IR drop per rail at SS | <= 3%, block's share 1.5% | VDD 0.66%, VSS 0.82% (estimate) |
-| Static IR drop per rail at TT | <= 3%, block's share 1.5% | VDD 0.62%, VSS 0.66% (estimate) |
-| Power, workload at SS | | 79.1 mW, 66.7 mW of it SRAM (estimate) |
-| DRC | no marker beyond a stock block's | 0 judged; 34,717 markers in 16 rules that stock blocks break |
+| Utilization after routing | | 57.2% |
+| Static IR drop per rail at SS | <= 3%, block's share 1.5% | VDD 0.65%, VSS 0.82% (estimate) |
+| Static IR drop per rail at TT | <= 3%, block's share 1.5% | VDD 0.61%, VSS 0.66% (estimate) |
+| Power, workload at SS | | 77.6 mW, 66.7 mW of it SRAM (estimate) |
+| Logic power at SS (power less macros) | <= 90% of release 1.2's 12.446 mW | 10.912 mW, 87.7% |
+| Clock power at SS | <= 80% of release 1.2's 3.339 mW | 2.702 mW, 80.9%, **open** |
+| Leakage of the standard cells at SS | >= 30% below release 1.2's 0.868 mW | 0.386 mW, 55.5% below |
+| DRC | no marker beyond a stock block's | 0 judged; 34,618 markers in rules that stock blocks break |
 | LVS | clean | clean |
 | Router violations | 0 | 0 |
-| Clock slew at TT | <= 60 ps | 50.4 ps |
-| Data slew at FF | <= 320 ps (Liberty) | 236.4 ps |
-| Branch means, insertion at SS | | 355 to 415 ps; mean 376 ps (`clk`) and 200 ps (`hclk`) |
-| Port register skew | <= 50 ps (`clk`), plan 35 ps at every corner | 17.8 ps at SS, 14.5 at TT, 12.1 at FF |
+| Clock slew at TT | <= 60 ps | 52.7 ps |
+| Data slew at FF | <= 320 ps (Liberty) | 244.7 ps |
+| Mean insertion of `clk` at SS | <= 300 ps | 259.3 ps (`hclk` 205 ps) |
+| Branch means of `clk` at SS | within 40 ps | 237.7 to 290.2 ps, 52.5 ps, **open** |
+| Port register skew | <= 50 ps (`clk`), plan 35 ps at every corner | 16.3 ps at SS, 12.7 at TT, 10.7 at FF |
 | Scan | 16 chains, balanced within 1 | 16 of 410 or 411 flops with the 52 spare flops, 9 lockup latches |
 | Every third M7 track free | no block metal | 1052 tracks, 0 shapes, open in the LEF |
 | Coverage, lines and branches | >= 90% | 99.8%, 99.5% |
 | Mutants, all and control | >= 85%, >= 70% | 100% (30 of 30), 95% (19 of 20) |
-| Spare cells | 1 to 2% of logic cells | 728 (1.6%), at most 15.0 um from any logic cell; revision ties within 0.69 um of their loads |
-| Decap | budget of the plan, section 11.2 (253 pF, 18.9 mV droop) | 127.0 pF at SS, about 32 mV droop (estimate), **missed** |
+| Spare cells | 1 to 2% of logic cells | 728 (1.6%); revision ties within 0.69 um of their loads |
+| Decap | budget of the plan, section 11.2 (253 pF, 18.9 mV droop) | 128.0 pF at SS, about 32 mV droop (estimate), **missed** |
 
 At 8 threads on this machine every stage of the flow repeated exactly in
 earlier runs (runs/09_power_grid.rst, section 7), and run 14 repeated the
@@ -106,21 +114,24 @@ here.
 
 ## Open points and known weaknesses
 
-- Hold at FF is +8.1 ps at the block (run 13: +17.3 ps), on a scan link.
-  Flat timing at a top can read a few ps less.
-- The ECO stage found one hold miss of 1.9 ps at SS on its own extraction
-  and took its timing ECO path, which routes every net again: a timing ECO
-  of one cell changes every metal mask. `repair_timing -setup` crashed
-  (segmentation fault in RepairSetup) on the routed database whenever it
-  had an endpoint to repair, so the ECO stage does not repair setup beyond
-  the clock gates' SLVT twins.
-- The clock gate branches are balanced on the placement estimate, and the
-  branch means of `clk` spread over 60 ps at SS after routing. The mean
-  latency of `clk` is 376 ps at SS (release 1.1: 317 ps).
+- Clock power at SS is 2.702 mW, 80.9% of release 1.2's, against the goal
+  of 80%. The leaf nets and the 158 gate clones hold most of it. RVT twins
+  of the clock buffers on the routed database met the goal but cost 10 to
+  13 ps of setup at SS or 51 ps of insertion (runs/17_release_1_3.rst,
+  section 7).
+- The branch means of `clk` spread over 52.5 ps at SS after routing, over
+  the 40 ps target: the top tree is balanced by depth, not by wire. Every
+  port register still lies within 16.3 ps of its clock's mean.
+- Hold at FF is +9.6 ps at the block, on a scan link. Flat timing at a top
+  can read a few ps less.
+- `repair_timing -setup` crashed (segmentation fault in RepairSetup) on the
+  routed database whenever it had an endpoint to repair, so the ECO stage
+  does not repair setup beyond the clock gates' SLVT twins. A timing ECO
+  that adds a cell routes every net again and so changes every metal mask.
 - The decap budget of the plan (section 11.2) is 253 pF at SS: the 5.79 pC
   that the logic draws above its average current in a core cycle (run 11),
   over an 18.9 mV droop allowance between the rails, less the 52.9 pF held
-  by nets that do not switch. Run 14 places 127.0 pF, so the droop is about
+  by nets that do not switch. Run 17 places 128.0 pF, so the droop is about
   32 mV and the budget is missed, because the free rows of the frozen
   outline cannot hold the rest. No transient analysis was run.
 - The held read words of the SRAM wrappers cost about 2,800 cells. They are
@@ -204,6 +215,7 @@ integration.
     make spare-report    # spare cells and metal revision cells against the plan
     make decap-report    # decap capacitance by region against the budget, and its leakage
     make macro-ir        # static IR drop at each macro by class, from a sign-off run
+    make power-classes   # the sign-off's power by cell class, unit and threshold flavour
     make cell-report     # placed cells by kind
     make eco-rehearsal ECO_RELEASE=<folder>  # the metal-only ECO of eco/rehearsal and its sign-off
 
