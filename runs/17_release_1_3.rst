@@ -139,8 +139,11 @@ Run                        Verdict
                            (``clock_power_mw`` 2.7016 mW, at most 2.671 mW)
                            and record (``cell_area_um2`` 6,736 against
                            6,888 um2, and ``logic_power_mw`` not recorded)
-``--record``               see section 7
-``--release``              see section 7
+``--record``               SIGNOFF OPEN: 26 passed, open: the clock power
+                           goal; 17 figures written to ``runs/signoff.csv``
+``--release``              SIGNOFF FAIL: 27 passed, record 19 of 19;
+                           failed the clock power goal, which a release
+                           may not leave open
 Slack                      36 of 36: setup at SS +9.5 ps, hold at FF +9.6 ps
 Electrical                 13 of 13: worst slew 274.9 ps at SS, 244.7 ps
                            at FF

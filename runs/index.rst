@@ -29,6 +29,10 @@ Run Stage reached              Commit         WNS (ps) TNS (ps)   Hold     Overf
 13  sign-off, not a release    8d9d7d8        -0.95    -0.95      +17.3    0        0     6,885       13_release_1_2_tree.rst
 14  release 1.2, signed off    606cb18 (j)    +14.1    0          +8.1     0        0     6,888       14_release_1_2.rst
 15  metal-only ECO rehearsal   606cb18 (k)    +14.1    0          +8.1     --       0     6,888       15_eco_rehearsal_1_2.rst
+16  finish, stopped            9db7284        --       --         --       0        --    --          17_release_1_3.rst
+17  release 1.3, not signed    58ed89f (l)    +9.5     0          +9.6     0        0     6,736       17_release_1_3.rst
+    off
+18  metal-only ECO rehearsal   6de0dd5 (m)    +9.5     0          +9.6     --       0     6,736       18_eco_rehearsal_1_3.rst
 === ========================== ============== ======== ========== ======== ======== ===== =========== =========================
 
 Notes: (a) the scripts before the legalization fix. (b) synthesized area,
@@ -54,14 +58,23 @@ check (wire length 2.3% above run 09's, against 2%); ``--record`` and
 adds run 14's record to 606cb18 and changes no flow input. (k) the ECO
 inputs of 606cb18 on run 14's final database, not released.
 
+(l) ``make gds`` from a clean checkout of 58ed89f, then ``make signoff``
+on the same build folder at c59c58d, which adds only the pending list, so
+no stage ran again. Run 16 is the same build at 9db7284, stopped at the
+finish stage for 42 clone SE pins over the slew limit. Release 1.3 leaves
+two targets open (clock power 80.9% of run 14's against 80%, branch spread
+52.5 ps against 40 ps), so ``--release`` fails. (m) the ECO inputs of
+6de0dd5 on run 17's final database, not released; the first attempt at
+58ed89f stopped on five routing markers (runs/18_eco_rehearsal_1_3.rst).
+
 A release is the commit on which a clean ``make signoff`` passes, with flow
 inputs equal to those of the run that signed it off.
 Runs 01 to 03 are unplaced or placed estimates. Run 03's hold is with ideal
 clocks. Runs 04 to 09 are signoff's figures on extracted parasitics. Run 09
 changes only the power grid of run 08 (release 1.0).
 
-``runs/signoff.csv`` holds the main figures of run 14, the last release
-run (run 09's until release 1.2), and the ECO sign-off's figures of run 15
+``runs/signoff.csv`` holds the main figures of run 17 (release 1.3; run
+14's until then), and the ECO sign-off's figures of run 18
 (``diffa_cae_eco``). It is written by
 ``signoff run signoff/diffa_cae.toml --record`` and must not be edited. The
 record check compares later runs with it.

@@ -18,9 +18,10 @@ the south edge.
 
 ## Status
 
-**Release 1.3 (commit @@REL@@) is not signed off: two of its targets are
-open.** It lowers the logic power at the same RTL, clock, outline, limits
-and workload as release 1.2. The clock trees are built from their loads
+**Release 1.3 is not signed off: two of its targets are open.** It is
+built from commit 58ed89f, and later commits change no flow input. It
+lowers the logic power at the same RTL, clock, outline, limits and
+workload as release 1.2. The clock trees are built from their loads
 with gate clones and no delay chains (doc/plan.rst, section 5.5), and a
 stage on the routed database moves data cells with slack to RVT
 (doc/plan.rst, section 7.6). Run 17 is its clean build, see
@@ -45,8 +46,8 @@ The verdicts of run 17 are given in the following table.
 | Run | Verdict |
 |---|---|
 | `make signoff` | SIGNOFF FAIL, 26 passed; failed the clock power goal (2.702 mW, at most 2.671 mW) and the record (cell area 2.2% below run 14's, and the new logic power figure) |
-| `--record` | @@RECORD@@ |
-| `--release` | @@RELEASE@@ |
+| `--record` | SIGNOFF OPEN, 26 passed, open: the clock power goal; run 17's figures written to `runs/signoff.csv` |
+| `--release` | SIGNOFF FAIL, 27 passed (record 19 of 19); failed: the clock power goal, which a release may not leave open |
 | goals | logic power 10.912 mW against at most 11.201 mW (87.7% of release 1.2's), pass; clock power, open |
 | clocks | 16 of 16, port register skew of `clk` 16.3, 12.7 and 10.7 ps at SS, TT and FF |
 | check-floorplan, scan shift simulation, four-state check | pass (26 of 26 items, 16 chains of 410 or 411 flops with the 52 spare flops) |
@@ -162,7 +163,11 @@ cells, fill and pins to every check of the block. On release 1.2 (run 15,
 [runs/15_eco_rehearsal_1_2.rst](runs/15_eco_rehearsal_1_2.rst)) the
 rehearsal's change of 16 nets moved 11 masks (M1 to M6, V1 to V5), passed
 the metal-only check and every item of the ECO sign-off but the record
-of wire length, which `--record` then rewrote.
+of wire length, which `--record` then rewrote. On release 1.3 (run 18,
+[runs/18_eco_rehearsal_1_3.rst](runs/18_eco_rehearsal_1_3.rst)) a held tie
+net blocked a new net's pin access, so the stage now routes the nets named
+in `free_nets` beside the change file again with the changed nets; the
+change moved the same 11 masks and passed the metal-only check.
 
 ## Hand-off views
 
@@ -219,6 +224,9 @@ integration.
     make cell-report     # placed cells by kind
     make eco-rehearsal ECO_RELEASE=<folder>  # the metal-only ECO of eco/rehearsal and its sign-off
 
+`make ci` runs its checks as jobs of one make (`CI_JOBS`, 8): from a clean
+clone with an empty HOME it took 8.8 minutes at THREADS=4 on the commit of
+run 17's records (22.4 minutes when its checks ran one after another).
 `build/` holds every product and can be a link to a cache folder. The flow
 needs OpenROAD, Yosys with `read_slang`, OpenSTA, Verilator, Icarus
 Verilog, KLayout, ImageMagick (for `make picture`), Python 3 with pytest,
