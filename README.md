@@ -107,8 +107,9 @@ table. SRAM figures rest on typical-only abstract models and are estimates.
 | Decap | budget of the plan, section 11.2 (253 pF, 18.9 mV droop) | 128.0 pF at SS, about 32 mV droop (estimate), **missed** |
 
 At 8 threads on this machine every stage of the flow repeated exactly in
-earlier runs (runs/09_power_grid.rst, section 7), and run 14 repeated the
-trial stages run from run 13's tree database. A clean build of release
+earlier runs (runs/09_power_grid.rst, section 7). The rebuild of release
+1.2 on this machine repeated run 14's sign-off figures exactly, and run 17
+repeated the tree stage of its trial on the same placement. A clean build of release
 1.0's content on another host read setup 2.0 ps, clock slew 1.7 ps and FF
 hold 0.1 ps apart from run 08's figures, and that spread was not reproduced
 here.
