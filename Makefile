@@ -8,22 +8,40 @@ SHELL        := /bin/bash
 THREADS      ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# Speed grade: 1000 builds the 1.0 GHz grade in build/, 1100 the 1.1 GHz
+# grade in build/grade_1100/. Each grade has its design list (with its
+# grade package), clk period in ps and sign-off configuration, so both
+# grades can build side by side.
+GRADE        ?= 1000
+ifeq ($(GRADE),1000)
 BUILD        := build
+DESIGN_JSON  := design.json
+CLK_PERIOD   := 1000
+SIGNOFF_TOML := signoff/diffa_cae.toml
+else ifeq ($(GRADE),1100)
+BUILD        := build/grade_1100
+DESIGN_JSON  := design_1100.json
+CLK_PERIOD   := 909
+SIGNOFF_TOML := signoff/diffa_cae_1100.toml
+else
+$(error GRADE is 1000 or 1100, not $(GRADE))
+endif
 SYNTH_DIR    := $(BUILD)/synth
 PNR_DIR      := $(BUILD)/pnr
 LIB_DIR      := $(BUILD)/lib
 LOG_DIR      := $(PNR_DIR)/logs
 NETLIST      ?= $(SYNTH_DIR)/diffa_cae.v
 SDC          ?= constraints/func.sdc
-RTL          := $(shell find rtl -name '*.sv' 2>/dev/null | sort)
+RTL          := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 OPENROAD     := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-export FLOW_HOME PLATFORM_DIR LIB_DIR SYNTH_DIR PNR_DIR NETLIST SDC THREADS
+export FLOW_HOME PLATFORM_DIR LIB_DIR SYNTH_DIR PNR_DIR NETLIST SDC THREADS DESIGN_JSON CLK_PERIOD
 
 .PHONY: all synth libs floorplan scan tapcell pdn reserve place spares repair \
-        branch-report cell-report spare-report spare-report-selftest congestion image check-floorplan timing-reports ir-map ir-trial ir-typical pin-map pin-map-selftest ci clean-pnr FORCE \
-        model-test vectors function hold-probe xcheck scan-sim scan-selftest early signoff picture
+        branch-report cell-report spare-report spare-report-selftest congestion image check-floorplan timing-reports ir-map ir-trial ir-typical pin-map pin-map-selftest pin-compare pin-compare-selftest class-report ci clean-pnr FORCE \
+        model-test vectors function netlist-equiv netlist-equiv-selftest release-netlist race-sweep function-standin hold-probe xcheck scan-sim scan-selftest early signoff picture
 .DELETE_ON_ERROR:
 
 all: repair
@@ -37,7 +55,7 @@ all: repair
 # never on a new date alone.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "THREADS=$(THREADS) SDC=$(SDC) NETLIST=$(NETLIST)"; } \
+	@{ sha256sum $(1); echo "THREADS=$(THREADS) SDC=$(SDC) NETLIST=$(NETLIST) CLK_PERIOD=$(CLK_PERIOD)"; } \
 	    | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
@@ -55,14 +73,14 @@ endef
 # Synthesis
 # ============================================================================
 
-SYNTH_INPUTS := flow/synth.tcl flow/synth_vt.tcl flow/synth_report.py constraints/func.sdc $(RTL)
+SYNTH_INPUTS := flow/synth.tcl flow/synth_vt.tcl flow/synth_report.py constraints/func.sdc $(DESIGN_JSON) $(RTL)
 
 $(SYNTH_DIR)/synth.sha256: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS))
 
 $(SYNTH_DIR)/diffa_cae.v: $(SYNTH_DIR)/synth.sha256
 	@mkdir -p $(SYNTH_DIR)
-	THREADS=$(THREADS) yosys -c flow/synth.tcl 2>&1 | tee $(SYNTH_DIR)/yosys.log
+	THREADS=$(THREADS) SYNTH_DIR=$(SYNTH_DIR) yosys -c flow/synth.tcl 2>&1 | tee $(SYNTH_DIR)/yosys.log
 
 synth: $(SYNTH_DIR)/diffa_cae.v
 
@@ -200,6 +218,19 @@ pin-map-selftest:
 	done
 	@echo "pin_map.py refuses both bad abstracts, as it must"
 
+# Both grades are one footprint: the abstract's pins and outline must equal
+# release 1.3's pin list, and the comparison must refuse a moved pin
+PIN_REFERENCE := tests/cases/pins/release_1_3.pins
+
+pin-compare:
+	python3 flow/pin_compare.py $(BUILD)/views/diffa_cae.lef --reference $(PIN_REFERENCE)
+
+pin-compare-selftest:
+	@if python3 flow/pin_compare.py tests/cases/pins/moved_pin.pins --reference $(PIN_REFERENCE); then \
+	    echo "pin_compare.py accepted a moved pin"; exit 1; \
+	fi
+	@echo "pin_compare.py refuses the moved pin, as it must"
+
 # Exceptions by endpoint, clock skew by sink class and clock slew at TT of
 # the final database, for the run records
 REPORT_DIR   := $(BUILD)/reports
@@ -248,6 +279,17 @@ ir-trial:
 	IR_DB=$(IR_DB) IR_POWER=$(IR_POWER) IR_GRID=$(IR_GRID) IR_VOLTS=$(IR_VOLTS) IR_OUT=$(IR_OUT) \
 	    $(OPENROAD) flow/ir_trial.tcl 2>&1 | tee $(IR_OUT).log
 	python3 flow/ir_map.py $(IR_OUT) $(IR_OUT)/grid.def $(IR_OUT).png --volts $(IR_VOLTS)
+
+# Failing setup endpoints at SS and the cells on their paths by path class,
+# with the worst endpoints' depth and cell and wire delay. CLASS_RC is a
+# SPEF, placement or global_routing.
+CLASS_DB     ?= $(PNR_DIR)/repair.odb
+CLASS_RC     ?= placement
+CLASS_LOG    ?= $(REPORT_DIR)/classes.log
+
+class-report:
+	@mkdir -p $(REPORT_DIR)
+	CLASS_DB=$(CLASS_DB) CLASS_RC=$(CLASS_RC) $(OPENROAD) flow/report_classes.tcl 2>&1 | tee $(CLASS_LOG)
 
 # Placed cells by kind (logic, ties, spares, decap, fill, taps, macros)
 CELL_DB      ?= $(FINAL_DIR)/diffa_cae.odb
@@ -303,7 +345,7 @@ check-floorplan:
 # Verification
 # ============================================================================
 
-SIGNOFF      := signoff run signoff/diffa_cae.toml
+SIGNOFF      := signoff run $(SIGNOFF_TOML)
 PYTEST       := PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider
 
 model-test:
@@ -315,15 +357,67 @@ vectors:
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
 
+# The locked bench's table race over seeds 1 to 40 at the grade's period,
+# on the bench binary that make function built. It fails on release 1.3's
+# RTL (seeds 21, 27 and 29 at 1.0 ns: a TUSER beat accepted in the cycle
+# that the request falls is dropped), which the 1.1 GHz grade mends.
+race-sweep:
+	python3 tests/racesweep/race_sweep.py --bench $(BUILD)/signoff/function/bench/obj/bench \
+	    --period $$(python3 -c 'print($(CLK_PERIOD) / 1000)') --test table_race --seeds 40
+
+# Stand-in for the function checks that a Verilator stop leaves unrun
+# (signoff/pending): bench, coverage and mutants on a copy of the design
+# list without the runs named in tests/racesweep/stopped_runs
+STANDIN_DIR  := $(BUILD)/standin
+
+function-standin:
+	@mkdir -p $(STANDIN_DIR)
+	python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); drop=set(l.strip() for l in open(sys.argv[2]) if l.strip() and not l.startswith("#")); \
+	    kept=[a for a in d["bench"]["plusargs"] if a not in drop]; assert len(kept) < len(d["bench"]["plusargs"]), "no run dropped"; \
+	    d["bench"]["plusargs"]=kept; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
+	    $(DESIGN_JSON) tests/racesweep/stopped_runs $(STANDIN_DIR)/design.json
+	$(SIGNOFF) --only design,bench,coverage,mutants -D design=$(STANDIN_DIR)/design.json -j 4 \
+	    --out $(BUILD)/signoff/standin
+
+# The 1.0 GHz grade's synthesized netlist against release 1.3's: the same
+# registers under the same names, and the logic between them proved equal.
+# EQUIV_REFERENCE is release 1.3's netlist, synthesized from commit 7e1ac08
+# (make release-netlist). The self-test compares the netlist with a copy
+# in which one AND2x2 is an OR2x2, and must fail.
+RELEASE_COMMIT  ?= 7e1ac08
+RELEASE_DIR     := $(BUILD)/release_1_3
+EQUIV_REFERENCE ?= $(RELEASE_DIR)/synth/diffa_cae.v
+
+release-netlist:
+	rm -rf $(RELEASE_DIR)/src && mkdir -p $(RELEASE_DIR)
+	git archive --prefix=src/ $(RELEASE_COMMIT) | tar -x -C $(RELEASE_DIR)
+	cd $(RELEASE_DIR)/src && SYNTH_DIR=$(abspath $(RELEASE_DIR)/synth) THREADS=$(THREADS) \
+	    yosys -c flow/synth.tcl > $(abspath $(RELEASE_DIR))/yosys.log 2>&1
+
+netlist-equiv:
+	EQUIV_GOLD=$(EQUIV_REFERENCE) EQUIV_GATE=$(NETLIST) EQUIV_LIB=$(SYNTH_DIR)/lib \
+	    yosys -c flow/netlist_equiv.tcl 2>&1 | tee $(SYNTH_DIR)/netlist_equiv.log | grep -E 'registers|Networks|EQUIVALENT|ERROR'
+
+netlist-equiv-selftest:
+	@mkdir -p $(BUILD)/equiv_case
+	@sed '0,/AND2x2_ASAP7_75t_L /s//OR2x2_ASAP7_75t_L /' $(NETLIST) > $(BUILD)/equiv_case/diffa_cae.v
+	@! cmp -s $(NETLIST) $(BUILD)/equiv_case/diffa_cae.v || { echo "no AND2x2 to change in $(NETLIST)"; exit 1; }
+	@if EQUIV_GOLD=$(NETLIST) EQUIV_GATE=$(BUILD)/equiv_case/diffa_cae.v EQUIV_LIB=$(SYNTH_DIR)/lib \
+	        yosys -c flow/netlist_equiv.tcl > $(BUILD)/equiv_case/equiv.log 2>&1; then \
+	    echo "netlist_equiv.tcl accepted a netlist with one gate changed"; exit 1; \
+	fi
+	@grep -h "Networks\|ERROR" $(BUILD)/equiv_case/equiv.log | head -3
+	@echo "netlist_equiv.tcl refuses a netlist with one gate changed, as it must"
+
 # Bench with the SRAM wrapper's held read word inverted (doc/plan.rst, 4.5)
 hold-probe:
 	python3 tests/holdprobe/holdprobe.py --jobs 4
 
 xcheck: $(NETLIST)
-	python3 tests/xcheck/xcheck.py --netlist $(NETLIST)
+	python3 tests/xcheck/xcheck.py --netlist $(NETLIST) --design $(DESIGN_JSON) --build $(BUILD)/xcheck
 
 scan-sim: $(PNR_DIR)/repair.odb
-	python3 tests/scansim/scansim.py --db $(PNR_DIR)/repair.odb --chains $(PNR_DIR)/scan_chains.txt
+	python3 tests/scansim/scansim.py --db $(PNR_DIR)/repair.odb --chains $(PNR_DIR)/scan_chains.txt --build $(BUILD)/scansim
 
 # Both scan checks must refuse a copy with one spare flop bypassed, its
 # chain cut after it, or its scan enable tied low
@@ -367,9 +461,10 @@ signoff: gds
 	$(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) check-floorplan DESIGN=$(FINAL_DIR)/diffa_cae.odb || status=1; \
 	python3 tests/scansim/scansim.py --db $(FINAL_DIR)/diffa_cae.odb \
-	    --chains $(PNR_DIR)/scan_chains.txt || status=1; \
-	python3 tests/xcheck/xcheck.py --netlist $(NETLIST) || status=1; \
+	    --chains $(PNR_DIR)/scan_chains.txt --build $(BUILD)/scansim || status=1; \
+	python3 tests/xcheck/xcheck.py --netlist $(NETLIST) --design $(DESIGN_JSON) --build $(BUILD)/xcheck || status=1; \
 	$(MAKE) views || status=1; \
+	$(MAKE) pin-compare || status=1; \
 	$(MAKE) ir-typical || status=1; \
 	$(MAKE) spare-report || status=1; \
 	$(MAKE) decap-report || status=1; \
@@ -388,12 +483,21 @@ ir-typical:
 # scan, decap, macro IR, power class and DRC marker checks with their
 # self-tests
 CI_JOBS      ?= 8
-CI_TESTS     := model-test function xcheck lefcheck-selftest pin-map-selftest repair \
+CI_TESTS     := model-test function xcheck lefcheck-selftest pin-map-selftest pin-compare-selftest repair \
                 scan-sim scan-selftest early ci-floorplan ci-spare-report ci-spare-report-selftest \
                 decap-report-selftest decap-budget-selftest macro-ir-selftest power-classes-selftest \
-                drc-markers-selftest
+                drc-markers-selftest ci-grade-1100
 
-.PHONY: ci-tests ci-floorplan ci-spare-report ci-spare-report-selftest
+.PHONY: ci-tests ci-floorplan ci-spare-report ci-spare-report-selftest ci-grade-1100
+
+# The 1.1 GHz grade: the locked bench, coverage and mutants on its RTL,
+# the four-state check of its netlist, its flow through
+# placement and repair, the floorplan check and its early sign-off, in its
+# own build folder. The sub-make shares the job slots of make ci.
+CI_GRADE_TESTS := function xcheck early ci-floorplan
+
+ci-grade-1100:
+	$(MAKE) GRADE=1100 $(CI_GRADE_TESTS)
 
 # The sign-off groups and the flow run side by side. Every check on the
 # placed database waits for repair and reads it only. The four scan shift

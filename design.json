@@ -1,6 +1,7 @@
 {
   "top": "diffa_cae",
   "files": [
+    "rtl/grade/grade_1000.sv",
     "rtl/cells/clock_gate.sv",
     "rtl/cells/sync_bit.sv",
     "rtl/cells/reset_sync.sv",

@@ -4,11 +4,22 @@
 
 source /opt/signoff/sdc.tcl
 
+# Period of clk in ps. The grade sets it: 1000 for the 1.0 GHz grade and
+# 909 for the 1.1 GHz grade (signoff/diffa_cae_1100.toml and make
+# GRADE=1100 pass CLK_PERIOD). Every bound of one core period below uses
+# this variable. Unset, it is the 1.0 GHz grade's period, which the
+# 1.1 GHz grade's limits refuse.
+if {[info exists ::env(CLK_PERIOD)]} {
+    set clk_period $::env(CLK_PERIOD)
+} else {
+    set clk_period 1000
+}
+
 # ============================================================================
 # Clocks
 # ============================================================================
 
-create_clock -name clk  -period 1000 [get_ports clk]
+create_clock -name clk  -period $clk_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -80,7 +91,7 @@ set_output_delay {*}$outside -min 0   $result_out
 # check is cut because the arrival has no relation to clk. The zero input
 # delay only gives the timer a start for the bound.
 set_input_delay {*}$outside 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Scan ports
@@ -91,9 +102,9 @@ set scan_in  [get_ports {scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]
 set_input_delay  {*}$outside 0 $scan_in
 set_output_delay {*}$outside 0 $scan_out
-set_max_delay -ignore_clock_latency 1000 -from $scan_in
+set_max_delay -ignore_clock_latency $clk_period -from $scan_in
 set_false_path -hold -from $scan_in
-set_max_delay -ignore_clock_latency 1000 -to $scan_out
+set_max_delay -ignore_clock_latency $clk_period -to $scan_out
 set_false_path -hold -to $scan_out
 
 # ============================================================================
@@ -124,7 +135,7 @@ set core_to_fabric [get_pins {u_crossing.u_ack_sync.stage1_reg/D u_crossing.u_re
                               u_ahb_regs.frames_failed[*]_reg/D u_ahb_regs.int_status[*]_reg/D}]
 
 # Fabric to core paths are bounded to one clk period without clock latency
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks hclk] -to $fabric_to_core
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks hclk] -to $fabric_to_core
 # Their hold check is cut because the clocks have no phase relation
 set_false_path -hold -from [get_clocks hclk] -to $fabric_to_core
 
@@ -141,6 +152,6 @@ set_false_path -hold -from [get_clocks clk] -to $core_to_fabric
 set core_scan [get_pins -quiet -of_objects [all_registers -edge_triggered -clock clk -cells] \
                    -filter {direction == input && name == SI}]
 if {[llength $core_scan] > 0} {
-    set_max_delay -ignore_clock_latency 1000 -from [get_clocks hclk] -to $core_scan
+    set_max_delay -ignore_clock_latency $clk_period -from [get_clocks hclk] -to $core_scan
     set_false_path -hold -from [get_clocks hclk] -to $core_scan
 }

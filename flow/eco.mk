@@ -9,6 +9,13 @@ ECO_RELEASE  ?=
 ECO_BUILD    := $(BUILD)/eco/$(ECO_NAME)
 ECO_SOURCE   := $(ECO_BUILD)/src
 
+# Each grade's ECO sign-off includes that grade's configuration
+ifeq ($(GRADE),1000)
+ECO_TOML     := signoff/diffa_cae_eco.toml
+else
+ECO_TOML     := signoff/diffa_cae_$(GRADE)_eco.toml
+endif
+
 .PHONY: eco-source eco-synth eco-signoff eco-rehearsal
 
 # ============================================================================
@@ -24,14 +31,15 @@ eco-source:
 	for patch in eco/$(ECO_NAME)/*.patch; do \
 	    patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch < $$patch; \
 	done
-	python3 flow/eco_design.py design.json $(ECO_SOURCE) --plusargs eco/$(ECO_NAME)/plusargs \
+	python3 flow/eco_design.py $(DESIGN_JSON) $(ECO_SOURCE) --plusargs eco/$(ECO_NAME)/plusargs \
 	    --out $(ECO_BUILD)/design.json
 
-# The equivalence check compares the ECO netlist with this one
+# The equivalence check compares the ECO netlist with this one. Its design
+# list names the patched copy of the RTL.
 eco-synth: eco-source
 	mkdir -p $(ECO_BUILD)/synth
-	cd $(ECO_SOURCE) && SYNTH_DIR=$(abspath $(ECO_BUILD)/synth) THREADS=$(THREADS) \
-	    yosys -c $(abspath flow/synth.tcl) > $(abspath $(ECO_BUILD)/synth/yosys.log) 2>&1
+	SYNTH_DIR=$(ECO_BUILD)/synth THREADS=$(THREADS) DESIGN_JSON=$(ECO_BUILD)/design.json \
+	    yosys -c flow/synth.tcl > $(ECO_BUILD)/synth/yosys.log 2>&1
 
 # ============================================================================
 # Sign-off
@@ -39,7 +47,7 @@ eco-synth: eco-source
 
 eco-signoff:
 	@test -s "$(ECO_RELEASE)/diffa_cae.odb" || { echo "eco-signoff: ECO_RELEASE names no release folder"; exit 1; }
-	signoff run signoff/diffa_cae_eco.toml -j $(THREADS) --out $(BUILD)/signoff/eco_$(ECO_NAME) \
+	signoff run $(ECO_TOML) -j $(THREADS) --out $(BUILD)/signoff/eco_$(ECO_NAME) \
 	    -D design=$(ECO_BUILD)/design.json -D synth=$(ECO_BUILD)/synth \
 	    -D final=$(ECO_BUILD)/final -D release=$(ECO_RELEASE)
 

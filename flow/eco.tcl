@@ -81,12 +81,80 @@ foreach inst [$block getInsts] {
 gate_twins 10
 report_slack swapped
 
+# Cells on the worst path to each endpoint still short of setup at ss take
+# their next faster twin (RVT to LVT, LVT to SLVT), which has the same
+# footprint and pins, so that no wire changes. repair_timing -setup stops
+# with a segmentation fault on routed databases (runs 11 and 23), so it
+# runs only on what the twins leave. Clock cells, flip-flops and spares are
+# left alone. A round whose swaps break hold at ss or ff is undone.
+proc path_twins {rounds} {
+    set swapped 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set ends [find_timing_paths -path_delay max -corner ss -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max 0]
+        if {[llength $ends] == 0} {
+            break
+        }
+        set changes {}
+        foreach path_end $ends {
+            foreach pin [[$path_end path] pins] {
+                if {[get_ports -quiet [get_full_name $pin]] ne ""} {
+                    continue
+                }
+                set cell [get_cells -of_objects $pin]
+                set name [get_full_name $cell]
+                set ref  [get_property $cell ref_name]
+                if {[dict exists $changes $name] || [regexp {^(DFF|SDF|ICG|DLL|DHL|TIE)} $ref]
+                        || [string match clock_* $name] || [string match spare_* $name]} {
+                    continue
+                }
+                if {[string match *_ASAP7_75t_R $ref]} {
+                    set twin [string range $ref 0 end-1]L
+                } elseif {[string match *_ASAP7_75t_L $ref]} {
+                    set twin [string range $ref 0 end-1]SL
+                } else {
+                    continue
+                }
+                set library_cell [lindex [get_lib_cells -quiet */$twin] 0]
+                if {$library_cell eq ""} {
+                    continue
+                }
+                dict set changes $name [list $ref $library_cell]
+            }
+        }
+        if {[dict size $changes] == 0} {
+            break
+        }
+        dict for {name change} $changes {
+            replace_cell [get_cells $name] [lindex $change 1]
+        }
+        set hold [expr {min([sta::worst_slack -corner ss -min], [sta::worst_slack -corner ff -min])}]
+        if {$hold < 0} {
+            dict for {name change} $changes {
+                replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $change 0]] 0]
+            }
+            puts "Path twins        round $round: [dict size $changes] swaps undone, hold [format %.1f $hold] ps"
+            break
+        }
+        incr swapped [dict size $changes]
+        puts "Path twins        round $round: [llength $ends] endpoints short, [dict size $changes] cells on faster twins"
+    }
+    return $swapped
+}
+path_twins 10
+report_slack twins
+
+# repair_timing -setup only where the twins left an endpoint short
+set setup_short [expr {[sta::worst_slack -corner ss -max] < 0}]
+
 unset_dont_use [get_lib_cells */HB*]
 
 # The repair only sizes cells and adds buffers, so that every other cell
 # keeps its routed place
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+if {$setup_short} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+}
 repair_timing -hold -hold_margin $hold_margin \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 

@@ -65,8 +65,18 @@ read_cells
 # RTL
 # ============================================================================
 
-set rtl_files [lsort [split [exec find rtl -name *.sv] \n]]
+# The grade's design list (DESIGN_JSON, design.json by default) names the
+# RTL, including the one grade package file of that grade
+package require json
+set design_json [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
+set stream [open $design_json]
+set design [::json::json2dict [read $stream]]
+close $stream
+set rtl_files [lsort [dict get $design files]]
 set lanes     [expr {[info exists ::env(LANES)] ? $::env(LANES) : 16}]
+
+# abc's delay target is the grade's clk period in ps, as in the SDC
+set clk_period [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : 1000}]
 
 # Without implicit memories every element of an unpacked register array
 # stays a named flop
@@ -113,7 +123,7 @@ design -save generic
 # Cells by unit
 # ============================================================================
 
-abc -D 1000 -constr $constr_file {*}$lvt_args {*}$dont_use
+abc -D $clk_period -constr $constr_file {*}$lvt_args {*}$dont_use
 opt_clean
 select -assert-none t:\$_*
 
@@ -128,7 +138,7 @@ exec python3 $script_dir/synth_report.py units $synth_dir/stat_units.json {*}$ma
 design -load generic
 flatten
 
-abc -D 1000 -constr $constr_file {*}$lvt_args {*}$dont_use
+abc -D $clk_period -constr $constr_file {*}$lvt_args {*}$dont_use
 opt_clean -purge
 select -assert-none t:\$_*
 

@@ -47,6 +47,9 @@ module diffa_cae #(
     // input port
     logic                 store;
     logic                 open_next;
+    logic                 last_near;
+    logic                 beat_valid;
+    logic                 beat_user;
     logic                 head_valid;
     logic [IN_WIDTH-1:0]  head_data;
     logic                 head_last;
@@ -120,7 +123,10 @@ module diffa_cae #(
         .s_axis_tuser  (s_axis_tuser),
         .store         (store),
         .open_next     (open_next),
+        .last_near     (last_near),
         .step          (step),
+        .beat_valid    (beat_valid),
+        .beat_user     (beat_user),
         .head_valid    (head_valid),
         .head_data     (head_data),
         .head_last     (head_last),
@@ -140,6 +146,8 @@ module diffa_cae #(
         .s_axis_tvalid     (s_axis_tvalid),
         .s_axis_tready     (s_axis_tready),
         .s_axis_tuser      (s_axis_tuser),
+        .beat_valid        (beat_valid),
+        .beat_user         (beat_user),
         .head_valid        (head_valid),
         .head_last         (head_last),
         .head_user         (head_user),
@@ -147,6 +155,7 @@ module diffa_cae #(
         .fill              (fill),
         .store             (store),
         .open_next         (open_next),
+        .last_near         (last_near),
         .room_one          (room_one),
         .room_two          (room_two),
         .pass              (pass),

@@ -11,6 +11,8 @@ module seq (
     input  logic            s_axis_tvalid,
     input  logic            s_axis_tready,
     input  logic            s_axis_tuser,
+    input  logic            beat_valid,
+    input  logic            beat_user,
     input  logic            head_valid,
     input  logic            head_last,
     input  logic            head_user,
@@ -18,6 +20,7 @@ module seq (
     input  logic [1:0]      fill,
     output logic            store,
     output logic            open_next,
+    output logic            last_near,
 
     // output room
     input  logic            room_one,
@@ -58,10 +61,13 @@ module seq (
         FRAME_DRAIN  = 2'd2
     } frame_state_t;
 
+    localparam bit INPUT_STAGE = diffa_grade::CLOCK_MHZ > 1000;
+
     frame_state_t state;
     frame_state_t state_next;
 
     logic        take;
+    logic        tuser_taken;
     logic        start;
     logic        last_taken;
     logic        end_now;
@@ -82,14 +88,31 @@ module seq (
 
     // Beats are counted at the step that feeds them to the datapath. The
     // beat taken in this cycle lies fill beats behind the head, and the last
-    // three beats of a frame always share one row.
-    assign take           = s_axis_tvalid & s_axis_tready;
-    assign start          = (state == FRAME_WAIT) & take & s_axis_tuser & request_seen;
+    // five beats of a frame always share one row. Faster grades take the
+    // beat from the input register (in_port), one cycle after the pins.
+    assign take           = INPUT_STAGE ? beat_valid : s_axis_tvalid & s_axis_tready;
+    assign start          = (state == FRAME_WAIT) & take & (INPUT_STAGE ? beat_user : s_axis_tuser)
+                          & (INPUT_STAGE | request_seen);
+
+    // In faster grades s_axis_tready itself qualifies a frame start: a
+    // registered TUSER beat starts a frame whenever the pins accepted it in
+    // FRAME_WAIT. A TUSER beat accepted in FRAME_WAIT keeps the pins open
+    // for its frame's next beat even if the request has just fallen, since
+    // its frame starts only in the next cycle. This one gate is the only
+    // logic between the stream inputs and a flip-flop other than the input
+    // register; the acknowledge is held meanwhile (busy).
+    assign tuser_taken    = INPUT_STAGE & (state == FRAME_WAIT) & s_axis_tvalid & s_axis_tready & s_axis_tuser;
     assign row_is_last    = row == work_last_row;
     assign stripe_is_last = stripe == work_last_stripe;
     assign last_taken     = (state == FRAME_ACCEPT) & take & row_is_last & stripe_is_last
                           & (slot_column + {6'd0, fill} == 8'd255);
     assign end_now        = (state == FRAME_DRAIN) & step & out_valid & out_end;
+
+    // The beat after this cycle's would be the frame's last. In faster
+    // grades s_axis_tready then falls for a cycle behind a beat accepted
+    // now, which may be that last beat.
+    assign last_near      = (state == FRAME_ACCEPT) & row_is_last & stripe_is_last
+                          & (slot_column + {6'd0, fill} + {7'd0, take} == 8'd255);
 
     always_comb begin
         state_next = state;
@@ -110,8 +133,11 @@ module seq (
     end
 
     assign store      = (state == FRAME_ACCEPT) & take | start;
-    assign open_next  = (state_next == FRAME_ACCEPT) | (state_next == FRAME_WAIT) & request_seen;
-    assign busy       = state != FRAME_WAIT;
+    assign open_next  = (state_next == FRAME_ACCEPT) | (state_next == FRAME_WAIT) & request_seen | tuser_taken;
+    // In faster grades the core also counts as busy while s_axis_tready is
+    // high or a beat waits in the input register, so that the acknowledge
+    // cannot fall between the acceptance of a TUSER beat and its frame start
+    assign busy       = (state != FRAME_WAIT) | INPUT_STAGE & (s_axis_tready | beat_valid);
     assign frame_done = end_now;
 
     // ------------------------------------------------------------------------

@@ -41,8 +41,8 @@ def require_tools():
             raise CheckError(f"{tool} not found on PATH")
 
 
-def rtl_sources(source_root):
-    design = json.loads((ROOT / "design.json").read_text())
+def rtl_sources(source_root, design_json):
+    design = json.loads((ROOT / design_json).read_text())
     files = [source_root / name for name in design["files"]]
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
@@ -138,7 +138,9 @@ def simulate(name, sources, build):
 def main():
     parser = argparse.ArgumentParser(description="Four-state control output check after reset")
     parser.add_argument("--source", type=Path, default=ROOT,
-                        help="tree that holds the RTL files named in design.json")
+                        help="tree that holds the RTL files named in the design list")
+    parser.add_argument("--design", default="design.json",
+                        help="design list of the grade (design.json or design_1100.json)")
     parser.add_argument("--netlist", default=None,
                         help="netlist to check, 'none' to skip (default: the synthesized one if built)")
     parser.add_argument("--build", type=Path, default=BUILD,
@@ -149,7 +151,7 @@ def main():
         require_tools()
         build = options.build.resolve()
         build.mkdir(parents=True, exist_ok=True)
-        design, files = rtl_sources(options.source.resolve())
+        design, files = rtl_sources(options.source.resolve(), options.design)
         memories = memory_models(design)
         own_models = [MODELS / name for name in CELL_MODELS]
         for model in own_models:
