@@ -365,10 +365,12 @@ race-sweep:
 	python3 tests/racesweep/race_sweep.py --bench $(BUILD)/signoff/function/bench/obj/bench \
 	    --period $$(python3 -c 'print($(CLK_PERIOD) / 1000)') --test table_race --seeds 40
 
-# Stand-in for the function checks that a Verilator stop leaves unrun
-# (signoff/pending): bench, coverage and mutants on a copy of the design
+# Stand-in for the checks that a Verilator stop leaves unrun
+# (signoff/pending): bench, coverage and mutants, and after layout the
+# gate-level runs (STANDIN_CHECKS=design,gatesim), on a copy of the design
 # list without the runs named in tests/racesweep/stopped_runs
-STANDIN_DIR  := $(BUILD)/standin
+STANDIN_DIR    := $(BUILD)/standin
+STANDIN_CHECKS ?= design,bench,coverage,mutants
 
 function-standin:
 	@mkdir -p $(STANDIN_DIR)
@@ -376,7 +378,7 @@ function-standin:
 	    kept=[a for a in d["bench"]["plusargs"] if a not in drop]; assert len(kept) < len(d["bench"]["plusargs"]), "no run dropped"; \
 	    d["bench"]["plusargs"]=kept; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
 	    $(DESIGN_JSON) tests/racesweep/stopped_runs $(STANDIN_DIR)/design.json
-	$(SIGNOFF) --only design,bench,coverage,mutants -D design=$(STANDIN_DIR)/design.json -j 4 \
+	$(SIGNOFF) --only $(STANDIN_CHECKS) -D design=$(STANDIN_DIR)/design.json -j 4 \
 	    --out $(BUILD)/signoff/standin
 
 # The 1.0 GHz grade's synthesized netlist against release 1.3's: the same

@@ -17,7 +17,9 @@ reading of the plan against the interface specification. P1 to P6 come from
 the same kind of review of the power grid of release 1.1, worked through the
 requirements and the plan only. E1 to E10 come from a review of the release
 1.2 changes (ID register, spare cells, decap, metal-only ECO) worked
-through the requirements, the plan and the scripts. Every finding is fixed
+through the requirements, the plan and the scripts. S1 to S5 come from the
+review of the 1.1 GHz grade's plan (architecture plan, section 9). Every
+finding is fixed
 in the plan, the interface specification or the integration notes, or
 stated there as open, and each is covered by the testbench run
 (``+test=``) or make target named in the following table.
@@ -199,6 +201,36 @@ E16  Threshold swaps on the routed        medium   Clock cells, spares and ties 
      every corner, and a weaker RVT                and capacitance after each round   guards, plan 7.6)
      driver can break the slew limit.              and reverts the cells below its
                                                    guards.
+S1   At 909 ps the 550 ps input budget    high     1.1 GHz grade: every s_axis input  locked bench on the
+     leaves -57 to -77 ps on s_axis to             enters an ungated register, a      grade (all runs, with
+     the step copies and gate enables;             three-entry buffer follows,        stalls), throughput
+     run 21 at 909 ps: -75.4 ps. A plain           s_axis_tready reserves room for    1000 pixels/kcycle,
+     register before a two-entry skid              the registered beat and falls a    make race-sweep
+     buffer would pass two beats in                cycle before a frame's last beat   GRADE=1100, make
+     three.                                        (plan 13.4).                       class-report (input)
+S2   SLVT on all 32 horizontal loops      high     SLVT by slack with a budget by     make check-floorplan
+     would be about 13,100 cells, 28.6%            class of at most 25% of placed     (SLVT share), make
+     of 45,887, before the Booth-select            cells, from run 21 timed at        class-report
+     copies, ports or clock trim take              909 ps (plan 13.2, 13.3).          CLASS_SLVT=1 (plan
+     any.                                                                             13.8)
+S3   A one-stage split of V2 makes the    high     V2 is split only if a placed       make class-report on
+     column-state read-to-write                    report shows it short, and then    the grade's placed
+     distance four, so column c and c-4            by two stages or a one-step delay  database (plan 13.4,
+     meet in one single-port macro.                of the write data. The grade's     13.8); the wrappers'
+                                                   placed report did not, so V2 is    one-access
+                                                   not split.                         assertions in the
+                                                                                      bench on the grade
+S4   The grade's power bounds were not    medium   Logic power at most 13.5 mW and    signoff goals of
+     derived: 12.9 mW leaves too little            clock power at most 2.95 mW,       diffa_cae_1100, make
+     for SLVT leakage and added                    derived in the architecture        power-classes
+     registers, and the 1.0 GHz clock              plan's section 9.4, as goals of
+     goal would apply unchanged.                   signoff/diffa_cae_1100.toml.
+S5   One RTL would put the added          medium   The stages sit behind the grade    make netlist-equiv
+     registers into the 1.0 GHz grade,             package of each design list; the   (1.0 GHz against
+     and func.sdc wrote 1000 ps                    1.0 GHz netlist is proved equal    release 1.3), both
+     literally in five bounds, which               to release 1.3's; every            grades' sign-off, make
+     the limits would not catch at                 one-period bound takes             timing-reports on
+     909 ps.                                       $clk_period (plan 13.1).           both grades
 ==== ==================================== ======== ================================== ======================
 
 2 Checked and found sound

@@ -1472,3 +1472,172 @@ removed, resized or moved. An RTL change that goes with the ECO is a patch
 in ``eco/NAME``, applied by ``make eco-source`` to a copy of the RTL, and
 the ECO's sign-off compares the ECO netlist with that copy and with its
 synthesis (``make eco-synth``).
+
+13 Speed grade of 1.1 GHz
+=========================
+
+13.1 Grade parameter
+--------------------
+
+Release 1.4 adds a second grade of the block, level ``diffa_cae_1100``, with
+``clk`` at 1.1 GHz (909 ps) at SS. It is a drop-in part: the same top,
+ports, outline, pins, macro row, power grid, M7 reservation, scan chains and
+spares as release 1.3 (section 13.6). Its stages are selected by the package
+``diffa_grade``, whose one constant ``CLOCK_MHZ`` comes from a file of each
+grade's design list: ``rtl/grade/grade_1000.sv`` in ``design.json`` and
+``rtl/grade/grade_1100.sv`` in ``design_1100.json``. The locked testbench
+instantiates the top without overrides, so the grade reaches the RTL only
+through that file. Synthesis reads the files of the grade's design list
+(``DESIGN_JSON``), and ``make GRADE=1100`` builds the grade in
+``build/grade_1100`` with ``signoff/diffa_cae_1100.toml``, beside the 1.0 GHz
+grade in ``build``. Both configurations include
+``signoff/diffa_cae_block.toml`` and differ in limits, design list, build
+folder, ``clk`` period and power goals.
+
+``constraints/func.sdc`` is one source for both grades. The ``clk`` period
+and every bound of one core period (``rst_n``, scan ports, fabric-to-core
+and scan crossings) take ``$clk_period``, which is ``CLK_PERIOD`` (909 in
+the grade's configuration and ``make GRADE=1100``) or 1000 when unset. The
+1.1 GHz grade's limits refuse 1000 ps.
+
+With ``CLOCK_MHZ`` at 1000 every added stage is absent. Synthesis of the
+1.0 GHz grade then gives a netlist with the same 6,670 registers, clock
+gates and macros as release 1.3's, under the same names and cells, whose
+logic ABC proves equal to release 1.3's (``make netlist-equiv``, section
+13.7). The text of the netlist differs, because Yosys numbers cells after
+their source lines, and any change of the RTL files shifts the numbers and
+so the order in which abc maps the logic.
+
+13.2 Paths at 909 ps on release 1.3
+-----------------------------------
+
+Release 1.3's routed database (run 21), timed at 909 ps at SS with its
+sign-off extraction by ``flow/report_classes.tcl``, has 705 failing setup
+endpoints, the worst at -75.4 ps. The classes follow the endpoint, except
+that paths from or to the ``s_axis`` pins, the SRAM pins and ``hclk`` form
+classes of their own, and the Booth-select copies (``copy_*`` registers of
+a bank) with the buffers right behind them count apart. A cell counts for
+the class of the worst failing path through it. Of the 45,887 standard
+cells, 9,902 have an output on a failing path. 59% of run 21's cells are
+RVT after the threshold stage (section 7.6), so these counts are an upper
+bound for a build that keeps LVT.
+
+========================================== ========= ========= ===== =====
+Class                                      Endpoints Worst (ps) Cells Flops
+========================================== ========= ========= ===== =====
+Horizontal loops (``u_left``, ``u_right``)       157     -70.9 4,610    65
+Vertical bank V2 (``u_vertical``)                126     -69.9 3,326    68
+Booth-select copies and their buffers              0        --     2   250
+Input stream to step copies, gate enables        217     -75.4   721   204
+Winner X1, X2                                     36     -65.6   254    48
+Output FIFO and ``m_axis``                       159     -68.7   329   153
+Macro paths                                        0        --     0     0
+AHB side (``hclk``)                                0        --     0     0
+Other core paths                                  10     -64.3   447    69
+Total                                            705     -75.4 9,689   857
+========================================== ========= ========= ===== =====
+
+All 157 horizontal endpoints and 94 of the 126 vertical ones fail on paths
+that start at a Booth-select copy, whose select logic and partial products
+lead the lane's adder (18 to 19 cells, 740 to 810 ps of cell delay and 20
+to 100 ps of wire). The input class ends at the step copies, the step
+register and the row counter, from ``s_axis_tvalid`` and ``s_axis_tuser``
+at 550 ps (10 cells, 287 ps). The output class ends at the enables of the
+output FIFO's slot gates, from ``m_axis_tready`` at 400 ps (6 cells,
+358 ps). The report is committed as ``runs/23_grade_1100.rst``, section 2.
+
+13.3 Budgets at 909 ps
+----------------------
+
+The time left after 30 ps of uncertainty, setup and 5% OCV, from the
+architecture plan's section 9.2, against what run 21's cells took at SS:
+
+========================= =============== ================ =========================
+Path                      At 909 ps       Run 21 at 909 ps Plan
+========================= =============== ================ =========================
+Horizontal loop           742 ps SLVT,    -70.9 ps         SLVT by slack, budget
+                          714 ps LVT                       below
+Vertical bank V2          about 70 ps for -69.9 ps         SLVT by slack; the split
+                          read and route                   only if a placed report
+                                                           shows it short (13.4)
+``s_axis`` to step copies 550 ps budget   -75.4 ps         input register stage
+and gate enables          ends in logic                    (13.4)
+Winner                    one cycle       -65.6 ps         SLVT by slack
+``m_axis_tready`` to slot 400 ps budget   -68.7 ps         SLVT by slack
+gate enables
+Macro clock-to-output     about 240 ps    met              none
+``m_axis``, ``tready``    479, 329 ps     met              none
+========================= =============== ================ =========================
+
+SLVT stays at most 25% of placed cells. The budget by class, from the cells
+on failing paths in section 13.2 with the input class left to the RTL:
+
+======================================== ============= ========================
+Class                                    SLVT budget   Basis
+======================================== ============= ========================
+Horizontal lanes                                 4,700 4,610 cells on failing paths
+Vertical bank V2                                 3,400 3,326
+Booth-select copies and their buffers              300 250 flops, 2 buffers
+Input stream                                       200 input stage in RTL
+Winner                                             300 254
+Output FIFO and ``m_axis``                         400 329
+Other paths                                        500 447
+Clock trim twins and gates                         300 branch trim (7.6)
+Total                                           10,100 at most 25% of about
+                                                       47,000 placed cells
+======================================== ============= ========================
+
+The flow assigns SLVT by slack as it does for the 1.0 GHz grade: synthesis
+moves gates within 300 ps of failing at the grade's period to SLVT, up to
+20% of cells (``flow/synth_vt.tcl``), repair may size into SLVT, and the
+threshold stage on the routed database moves cells with slack back to LVT
+and RVT (section 7.6). The count by class of the final run is in section
+13.8.
+
+13.4 Changes behind the grade parameter
+---------------------------------------
+
+*Input register stage (finding S1).* In the 1.1 GHz grade every ``s_axis``
+input enters an ungated register at the west edge (``beat_valid``,
+``beat_data``, ``beat_last``, ``beat_user`` of ``in_port``); the valid bit
+is the handshake at the pins. The buffer behind it holds three entries
+(head, skid, second skid). ``s_axis_tready`` is a flip-flop that reserves
+room for the beat in the register: with ``fill`` counting the entries, it
+stays high while the entries after this cycle plus the beat that may be
+accepted now leave one free. Ahead of the frame's last beat it falls for
+one cycle (``last_near`` of ``seq``), because a beat accepted in that cycle
+may be the last, and no beat of the next frame may follow it in. Steady
+traffic keeps one entry and the ready high, so throughput stays one beat a
+cycle (1000 pixels per kcycle in ``+test=workload``).
+
+The sequencer's step decision, frame start, gate enables and beat count
+take the registered beat. A registered TUSER beat starts a frame whenever
+the pins accepted it in ``FRAME_WAIT``, since the ready that let it in was
+opened by the request of the cycle before. A TUSER beat accepted in
+``FRAME_WAIT`` keeps the pins open for the next cycle even if the request
+has just fallen (``tuser_taken``): this AND of ``s_axis_tvalid``,
+``s_axis_tready`` and ``s_axis_tuser`` into the ready flip-flop is the only
+logic between the stream inputs and a register other than the input
+register. The acknowledge to the fabric is held while the ready is high or
+a beat waits in the register (``busy``), so that no configuration write is
+accepted between a TUSER beat's acceptance and the copy at its frame start.
+
+In release 1.3 a TUSER beat accepted in the cycle in which the
+synchronized request falls is dropped, and ``s_axis_tready`` falls inside
+what the source takes for a frame. The locked bench's table race shows it
+on seeds 21, 27 and 29 at 1.0 ns (``make race-sweep``), none of which is in
+the 1.0 GHz grade's run list. It stays in the 1.0 GHz grade, whose netlist
+must equal release 1.3's, and is listed in the integration notes. The 1.1
+GHz grade has no such failure in 40 seeds.
+
+*Vertical bank V2 (finding S3).* Not split. The grade's placed report
+(section 13.8) shows no V2 endpoint among the failing ones once SLVT is
+assigned, so the column-state read-to-write distance stays three.
+
+*Horizontal loop.* Not restructured; SLVT by slack closes the loops within
+the budget.
+
+Each added stage changes latency and not function: the grade's output
+follows its input one cycle later than the 1.0 GHz grade's. The locked
+bench, coverage, mutants, the four-state check and the gate-level runs are
+run on both grades (section 13.7).

@@ -95,7 +95,7 @@ POWER_REPORT    ?= $(SIGNOFF_DIR)/report.json
 POWER_INSTANCES ?= $(SIGNOFF_DIR)/power/instances.tsv
 POWER_NETLIST   ?= $(FINAL_DIR)/diffa_cae.v
 POWER_SPLIT     ?= u_datapath
-POWER_LIMITS    ?= signoff/diffa_cae.limits.toml
+POWER_LIMITS    ?= $(SIGNOFF_TOML:.toml=.limits.toml)
 
 power-classes:
 	@mkdir -p $(REPORT_DIR)

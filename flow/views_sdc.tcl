@@ -96,6 +96,10 @@ proc rewrite {script} {
             run_command $text
             if {[regexp {^\[at_mean_arrival\s+\w+\]$} $value]} {
                 dict set expansions $name [arrival_words $name]
+            } elseif {[regexp {^\$::env\(\w+\)$} $value]} {
+                # A setting from the environment, such as the grade's
+                # CLK_PERIOD, is written as the value it had
+                dict set expansions $name [set ::$name]
             } else {
                 dict set expansions $name [expand $value]
             }
@@ -104,6 +108,10 @@ proc rewrite {script} {
             if {[uplevel #0 [list expr $condition]]} {
                 lappend lines {*}[rewrite [string trim $body \n]]
             }
+        } elseif {[regexp {^if\s} $text] && [llength $text] == 5 && [lindex $text 3] eq "else"} {
+            lassign $text -> condition body -> other
+            set chosen [expr {[uplevel #0 [list expr $condition]] ? $body : $other}]
+            lappend lines {*}[rewrite [string trim $chosen \n]]
         } elseif {[regexp {^(if|for|foreach|while|proc|switch)\s} $text]} {
             error "$::source: cannot write out this command: $text"
         } else {
