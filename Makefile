@@ -19,11 +19,13 @@ BUILD        := build
 DESIGN_JSON  := design.json
 CLK_PERIOD   := 1000
 SIGNOFF_TOML := signoff/diffa_cae.toml
+PICTURE      := doc/layout.png
 else ifeq ($(GRADE),1100)
 BUILD        := build/grade_1100
 DESIGN_JSON  := design_1100.json
 CLK_PERIOD   := 909
 SIGNOFF_TOML := signoff/diffa_cae_1100.toml
+PICTURE      := doc/layout_1100.png
 else
 $(error GRADE is 1000 or 1100, not $(GRADE))
 endif
@@ -40,7 +42,7 @@ OPENROAD     := openroad -no_init -no_splash -threads $(THREADS) -exit
 export FLOW_HOME PLATFORM_DIR LIB_DIR SYNTH_DIR PNR_DIR NETLIST SDC THREADS DESIGN_JSON CLK_PERIOD
 
 .PHONY: all synth libs floorplan scan tapcell pdn reserve place spares repair \
-        branch-report cell-report spare-report spare-report-selftest congestion image check-floorplan timing-reports ir-map ir-trial ir-typical pin-map pin-map-selftest pin-compare pin-compare-selftest class-report ci clean-pnr FORCE \
+        branch-report cell-report spare-report spare-report-selftest congestion image check-floorplan timing-reports ir-map ir-trial ir-typical pin-map pin-map-selftest pin-compare pin-compare-selftest class-report worst-paths ci clean-pnr FORCE \
         model-test vectors function netlist-equiv netlist-equiv-selftest release-netlist race-sweep function-standin hold-probe xcheck scan-sim scan-selftest early signoff picture
 .DELETE_ON_ERROR:
 
@@ -203,7 +205,7 @@ picture:
 	@mkdir -p $(PNR_DIR)/reports $(LOG_DIR)
 	IMAGE_DB=$(FINAL_DIR)/diffa_cae.odb IMAGE_PNG=$(PNR_DIR)/reports/routed.png \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl 2>&1 | tee $(LOG_DIR)/picture.log
-	convert $(PNR_DIR)/reports/routed.png -resize 640x -colors 64 doc/layout.png
+	convert $(PNR_DIR)/reports/routed.png -resize 640x -colors 64 $(PICTURE)
 
 # The integration notes' pin map, written from the block's abstract and
 # committed. The generator must refuse the two bad abstracts.
@@ -290,6 +292,17 @@ CLASS_LOG    ?= $(REPORT_DIR)/classes.log
 class-report:
 	@mkdir -p $(REPORT_DIR)
 	CLASS_DB=$(CLASS_DB) CLASS_RC=$(CLASS_RC) $(OPENROAD) flow/report_classes.tcl 2>&1 | tee $(CLASS_LOG)
+
+# Worst setup endpoints at SS and hold endpoints at FF of the final
+# database, each with its corner's sign-off extraction
+WORST_SPEF   ?= $(BUILD)/signoff/full/parasitics/%s.spef
+
+worst-paths:
+	@mkdir -p $(REPORT_DIR)
+	WORST_DB=$(FINAL_DIR)/diffa_cae.odb WORST_SPEF=$(subst %s,SS,$(WORST_SPEF)) WORST_CORNER=ss WORST_DELAY=max \
+	    $(OPENROAD) flow/report_worst.tcl 2>&1 | grep -v '^\[' | tee $(REPORT_DIR)/worst_setup_ss.log
+	WORST_DB=$(FINAL_DIR)/diffa_cae.odb WORST_SPEF=$(subst %s,FF,$(WORST_SPEF)) WORST_CORNER=ff WORST_DELAY=min \
+	    $(OPENROAD) flow/report_worst.tcl 2>&1 | grep -v '^\[' | tee $(REPORT_DIR)/worst_hold_ff.log
 
 # Placed cells by kind (logic, ties, spares, decap, fill, taps, macros)
 CELL_DB      ?= $(FINAL_DIR)/diffa_cae.odb

@@ -695,3 +695,50 @@ limit of the block and adds the frozen check against the release.
 On release 1.2 (run 15, runs/15_eco_rehearsal_1_2.rst) the rehearsal's
 change of 16 nets moved 11 masks, M1 to M6 and V1 to V5, and left every
 other wire, cell and pin of the release as it was.
+
+11 Speed grades
+===============
+
+Release 1.4 delivers the block in two grades of one footprint: the 1.0 GHz
+grade (level ``diffa_cae``, as release 1.3) and the 1.1 GHz grade (level
+``diffa_cae_1100``, ``make signoff GRADE=1100``). Figures are from runs 24
+and 25 (commit f807f10, runs/23_grade_1100.rst).
+
+======================== ========================== ==========================
+Item                     1.0 GHz grade              1.1 GHz grade
+======================== ========================== ==========================
+``clk`` period in func   1000 ps                    909 ps
+Bounds of one period     1000 ps                    909 ps (``CLK_PERIOD``)
+Input stream latency     beat to head in one cycle  one more cycle: ungated
+                                                    input register, then a
+                                                    three-entry buffer
+``s_axis_tready``        falls when the skid fills  reserves an entry for the
+                                                    registered beat, falls a
+                                                    cycle before a frame's
+                                                    last beat
+Macro power for IR       10, 6, 3 mW a macro        11.0, 6.6, 3.3 mW
+Power at SS, workload    77.3 mW                    85.7 mW
+Logic, clock power       10.638, 2.386 mW           12.476, 3.064 mW
+Mean ``clk`` insertion   260.4 ps (SS)              269.6 ps (SS)
+Hold at FF               +8.7 ps                    +7.6 ps
+Timing views             diffa_cae_ss/ff.lib,       the same names, from
+                         diffa_cae_func.sdc         build/grade_1100/views,
+                                                    timed at 909 ps
+======================== ========================== ==========================
+
+The same in both grades: top ``diffa_cae``, ports and their budgets in ps
+(550, 400, 1,100), outline, every pin's layer and rectangle (checked
+against release 1.3's by ``make pin-compare``), macro row, power grid, M7
+reservation, ``hclk`` at 2.5 ns, scan shift at 100 MHz with 16 chains,
+spare cells and revision ties, the register map and the ``ID`` register
+(release 0x12). The 1.1 GHz grade's output follows its input one cycle
+later than the 1.0 GHz grade's; the function is the same. An SoC that
+knows which grade it carries needs no register to tell them apart.
+
+In the 1.1 GHz grade a TUSER beat that the pins accept in the cycle in
+which ENABLE's synchronized request falls still starts its frame, and the
+acknowledge stays high until it has. In the 1.0 GHz grade (and release
+1.3) such a beat is dropped, and ``s_axis_tready`` falls inside what the
+source takes for a frame; a source should not offer a frame start while
+it clears ENABLE.
+

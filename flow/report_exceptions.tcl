@@ -138,8 +138,18 @@ set statements [sdc_statements $sdc]
 # must be set exactly once to be evaluated correctly
 set assigned {}
 foreach statement $statements {
-    if {[regexp {^set\s+(\w+)\s} [lindex $statement 2] -> name]} {
+    set text [lindex $statement 2]
+    if {[regexp {^set\s+(\w+)\s} $text -> name]} {
         dict incr assigned $name
+    } elseif {[regexp {^if\s} $text] && [llength $text] == 5 && [lindex $text 3] eq "else"} {
+        # A choice such as the grade's clk period, if both branches set the
+        # same one variable and nothing else
+        set then_body [string trim [lindex $text 2]]
+        set else_body [string trim [lindex $text 4]]
+        if {[regexp {^set\s+(\w+)\s+[^\n;]+$} $then_body -> name]
+                && [regexp {^set\s+(\w+)\s+[^\n;]+$} $else_body -> other] && $name eq $other} {
+            dict incr assigned $name
+        }
     }
 }
 

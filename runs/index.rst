@@ -37,6 +37,12 @@ Run Stage reached              Commit         WNS (ps) TNS (ps)   Hold     Overf
 20  placement, stopped         910129b        --       --         --       --       --    --          21_release_1_3.rst
 21  release 1.3, signed off    7e1ac08 (o)    +15.6    0          +13.3    0        0     6,714       21_release_1_3.rst
 22  metal-only ECO rehearsal   7e1ac08 (p)    +15.6    0          +13.3    --       0     6,714       22_eco_rehearsal_1_3.rst
+23  1.1 GHz grade, full        edf0919 (q)    +1.0     0          +7.6     0        0     6,961       23_grade_1100.rst
+    sign-off at 909 ps
+24  1.0 GHz grade of release   f807f10 (r)    +20.4    0          +8.7     0        0     6,723       23_grade_1100.rst
+    1.4, signed off
+25  1.1 GHz grade of release   f807f10 (r)    +1.0     0          +7.6     0        0     6,961       23_grade_1100.rst
+    1.4, open
 === ========================== ============== ======== ========== ======== ======== ===== =========== =========================
 
 Notes: (a) the scripts before the legalization fix. (b) synthesized area,
@@ -78,7 +84,12 @@ from 7e1ac08. Its clean ``make signoff`` fails the pending row of the clock
 power goal, which passes, and the record of logic power (2.3% below run
 17's); ``--record`` and ``--release`` run on the same database at e5b7a27,
 which only removes the pending list. (p) the ECO inputs of 7e1ac08 on run
-21's final database, not released.
+21's final database, not released. (q) the working tree of edf0919 with
+the grade's flow; its sign-off failed the clock power goal (3.064 mW) and
+the gate-level and bench runs that Verilator stops (table_race seed 4).
+(r) clean builds of both grades from f807f10 side by side at 8 threads;
+``--record`` and ``--release`` run on the same databases at later commits
+that change no flow input (runs/23_grade_1100.rst).
 
 A release is the commit on which a clean ``make signoff`` passes, with flow
 inputs equal to those of the run that signed it off.
@@ -86,8 +97,8 @@ Runs 01 to 03 are unplaced or placed estimates. Run 03's hold is with ideal
 clocks. Runs 04 to 09 are signoff's figures on extracted parasitics. Run 09
 changes only the power grid of run 08 (release 1.0).
 
-``runs/signoff.csv`` holds the main figures of run 21 (release 1.3; run
-17's until then), and the ECO sign-off's figures of run 22
-(``diffa_cae_eco``). It is written by
+``runs/signoff.csv`` holds the main figures of run 24 (the 1.0 GHz grade
+of release 1.4; run 21's until then), of run 25 (``diffa_cae_1100``) and
+the ECO sign-off's figures of run 22 (``diffa_cae_eco``). It is written by
 ``signoff run signoff/diffa_cae.toml --record`` and must not be edited. The
 record check compares later runs with it.

@@ -14,59 +14,82 @@ and the previous guide row.
 The picture shows the routed block of run 21 (release 1.3): the macro row
 along the north edge, the datapath below it, the input stream on the west
 edge, the output stream on the east edge and the AHB, clock and scan pins on
-the south edge.
+the south edge. The 1.1 GHz grade's routed block of run 25 is
+[doc/layout_1100.png](doc/layout_1100.png), on the same footprint.
 
 ## Status
 
-**Release 1.3 is signed off: commit ee39322.** It is built from commit
-7e1ac08 (run 21: clean checkout, emptied build folder, 8 threads), and
-ee39322 adds run 21's records and documents and changes no flow input. It lowers the logic power at the same
-RTL, clock, outline, limits and workload as release 1.2. The clock trees
-are built from their loads with gate clones and no delay chains, and are
-sized by delay at every level (doc/plan.rst, section 5.5). A stage on the
-routed database moves data cells with slack to RVT and trims the clock
-branches with threshold twins (doc/plan.rst, section 7.6). Run 21's record
-is [runs/21_release_1_3.rst](runs/21_release_1_3.rst), and run 22 is the
-metal-only ECO rehearsal on its database,
-[runs/22_eco_rehearsal_1_3.rst](runs/22_eco_rehearsal_1_3.rst). Nothing is
-pending.
+Release 1.4 has two speed grades of the same footprint, built from commit
+f807f10 side by side (runs 24 and 25, runs/23_grade_1100.rst): the 1.0 GHz
+grade (`diffa_cae`, `make signoff`) and the 1.1 GHz grade
+(`diffa_cae_1100`, `make signoff GRADE=1100`, build folder
+`build/grade_1100`). The grade is chosen by a package file of each design
+list (`rtl/grade/`), and only the 1.1 GHz grade has the input register
+stage (doc/plan.rst, section 13). Later commits add records, documents,
+report scripts and two fixes of report writers (views SDC, power classes)
+and change no flow input.
 
-Releases 1.0 (077234b), 1.1 (9885366) and 1.2 (4688c52) stay buildable from
-their commits. The RTL is unchanged since release 1.2, and the `ID` register
-still reads release 0x12.
-
-The verdicts of run 21 are given in the following table.
+- **1.0 GHz grade: signed off at release 1.3 (ee39322, run 21).** Its
+  netlist at f807f10 has release 1.3's registers under the same names and
+  is proved equal to it (`make netlist-equiv`); run 24 rebuilt it: `make
+  signoff` SIGNOFF PASS, 28 passed. Its `--record` and `--release` verdicts
+  at the landing commit are in the table below.
+- **1.1 GHz grade: open.** Run 25 meets timing at 909 ps at every corner
+  (setup +1.0 ps at SS, hold +7.6 ps at FF), logic power (12.476 mW, at
+  most 13.5), IR, the clock tree targets, the footprint (pins equal release
+  1.3's), scan and SLVT (4.4%). It misses the clock power goal (3.064 mW,
+  at most 2.95) after one attempt, and Verilator stops the bench, coverage,
+  mutant and gate-level runs of `table_race` seed 4 before any check
+  (`tool:` rows in `signoff/pending`, with `make function-standin` and
+  `make race-sweep` standing in: both pass). Its metal-only ECO rehearsal
+  was not run.
 
 | Run | Verdict |
 |---|---|
-| `make signoff` | SIGNOFF FAIL, 26 passed; failed the pending row of the clock power goal, which passes (2.484 mW, at most 2.671 mW) and must be removed, and the record (logic power 2.3% below run 17's) |
-| `--record` | SIGNOFF PASS, 27 passed; run 21's figures written to `runs/signoff.csv` |
-| `--release` | **SIGNOFF PASS, 28 passed** (record 19 of 19), nothing pending |
-| goals | logic power 10.667 mW (at most 11.201 mW), clock power 2.484 mW (at most 2.671 mW), IR 0.82% (at most 1.5%) |
-| clocks | 16 of 16, port register skew of `clk` 11.8, 8.1 and 6.5 ps at SS, TT and FF; clock slew at TT 46.5 ps |
-| check-floorplan, scan shift simulation, four-state check | pass (26 of 26 items, 16 chains of 410 or 411 flops with the 52 spare flops) |
-| `make views` | 9 views written and read back, 0 failed |
-| `make ir-typical` | power and IR drop at TT pass (79.4 mW, VDD 0.63%, VSS 0.66%) |
-| `make branch-report` | pass: branch spread of `clk` 19.3 ps (limit 40 ps), mean insertion 251.6 ps (limit 300 ps), port registers within 11.8 ps |
-| `make spare-report` | pass: 728 of 728 spare cells, revision ties within 0.69 um of their loads |
-| `make decap-report` | pass: 128.3 pF at SS, against the plan's budget of 253 pF (missed, below) |
-| `make power-classes` | pass: every class sum matches the sign-off's figures |
-| `make drc-markers` | pass: 34,510 markers in rules that stock blocks break, each one classed (5,662 in cells, 27,673 on the power grid, 1,175 on routed vias and wires, none at macro edges) |
+| 24 `make signoff` (1.0 GHz) | SIGNOFF PASS, 28 passed; check-floorplan 26/26, scan shift, four-state, pins, branch report, power classes pass; views 9/9 after the SDC writer fix |
+| 24 `--record`, `--release` | see runs/23_grade_1100.rst, section 5, and the note below |
+| 25 `make signoff GRADE=1100` | SIGNOFF FAIL, 22 passed; failed gatesim (Verilator stop), goals (clock power) and record (no row yet); open bench, coverage, mutants |
+| 25 `--record` | see the note below |
+| 23 stand-ins | `make function-standin GRADE=1100`: bench 16/16, coverage 3/3, mutants 2/2 pass; `make race-sweep GRADE=1100`: 0 of 40 seeds fail, 14 stopped by Verilator |
 
-Checks of the sign-off that were not applicable: frozen, antenna (no
-antenna rules in the kit), rebuilt, levels, faults, and lock in the clean
-checkout (it passes in the working tree).
+The README's figures come from runs 24 and 25 (commit f807f10) unless
+another run is named; the table of targets below is release 1.3's (run 21,
+commit 7e1ac08) for the 1.0 GHz grade, and the grade's own is after it.
+
+Releases 1.0 (077234b), 1.1 (9885366), 1.2 (4688c52) and 1.3 (ee39322)
+stay buildable from their commits. The function is unchanged since release
+1.2, and the `ID` register reads release 0x12 in both grades.
 
 The RTL was frozen at commit 787dd04, with the outline fixed at 201.960 x
 151.470 um (doc/plan.rst, section 9). Release 1.2 added the `ID` register
-after the freeze for integration (doc/plan.rst, section 9.1). Figures below
-come from run 21 (commit 7e1ac08).
+after the freeze for integration (doc/plan.rst, section 9.1), and release
+1.4 the 1.1 GHz grade's input register stage (section 13.4).
+
+### 1.1 GHz grade (run 25, commit f807f10)
+
+| Target | Limit | Measured |
+|---|---|---|
+| Setup at SS, TT, FF in `func` at 909 ps | >= 0 | +1.0, +115.8, +164.4 ps |
+| Hold at SS, TT, FF in `func` | >= 0 | +29.9, +17.6, +7.6 ps |
+| Setup in `shift` | >= 0 | +4,743.0 ps |
+| Logic power, workload at SS | <= 13.5 mW | 12.476 mW |
+| Clock power, workload at SS | <= 2.95 mW | 3.064 mW, **missed** |
+| Power at SS | | 85.7 mW, 73.2 mW of it SRAM at 11.0, 6.6 and 3.3 mW a macro (estimate) |
+| SLVT share | <= 25% | 4.4% of 47,410 cells |
+| Static IR drop, worst rail at SS | <= 1.5% | 0.90% (estimate) |
+| Branch means of `clk`, insertion, port registers | 40 ps, 300 ps, 35 ps | 26.8 ps, 269.6 ps, 13.8 ps |
+| Clock slew at TT | <= 60 ps | 51.0 ps |
+| Pins and outline | equal to release 1.3's | 478 of 478 pin rectangles equal (`make pin-compare`) |
+| Scan | 16 balanced chains | 16 of 431 or 432 flops |
+| Throughput, bit-exact | 1000 pixels per kcycle | 1000; bench 15 of 16 and gate-level 22 of 24 (the rest stopped by Verilator), stand-in 16 of 16 |
+| DRC, LVS, router | 0 judged, clean, 0 | 0, clean, 0 |
 
 ## Targets and results
 
 The targets of the specification, and the power and clock targets of
-release 1.3, are compared with the results of run 21 (commit 7e1ac08) in
-the following table. SRAM figures rest on typical-only abstract models and
+release 1.3, are compared with the results of run 21 (commit 7e1ac08, the
+1.0 GHz grade as released in 1.3) in the following table; run 24's
+figures are in runs/23_grade_1100.rst, section 6. SRAM figures rest on typical-only abstract models and
 are estimates.
 
 | Target | Limit | Measured |
@@ -112,6 +135,23 @@ hold 0.1 ps apart from run 08's figures, and that spread was not reproduced
 here.
 
 ## Open points and known weaknesses
+
+- 1.1 GHz grade: clock power 3.064 mW against 2.95 mW. `clk`'s top tree has
+  129 sinks, one more than two levels of quarters serve at 8 a buffer
+  (flow/cts.tcl), so it took a third level (+0.30 mW in trunk and bottom
+  buffers). One attempt so far; the fix changes the flow of both grades.
+- 1.1 GHz grade: Verilator stops `table_race` seed 4 at 0.909 ns ("Missed
+  a time slot") in bench, coverage, mutants and gate-level runs. The same
+  stop hits release 1.3's RTL in 16 of 40 seeds at 0.909 ns and 19 of 40 at
+  1.0 ns; the locked bench's `offer_tuser_at` can ask for a negative delay.
+- Both grades before release 1.4's 1.1 GHz stage: a TUSER beat accepted in
+  the cycle in which the synchronized request falls is dropped. The locked
+  bench's table race fails on seeds 21, 27 and 29 at 1.0 ns on release
+  1.3's RTL (`make race-sweep`); the 1.0 GHz grade keeps it, since its
+  netlist must equal release 1.3's, and the 1.1 GHz grade mends it.
+- 1.1 GHz grade: no metal-only ECO rehearsal yet.
+- The 1.0 GHz grade rebuilt in run 24 has hold +8.7 ps at SS against +35.0
+  in run 21, from a different but equivalent netlist text.
 
 - The gate clock arrivals of `clk` lie within 11.9 ps on the global route
   but spread over 17.3 ps after routing. The branch trim of the threshold
