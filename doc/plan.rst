@@ -1631,8 +1631,9 @@ must equal release 1.3's, and is listed in the integration notes. The 1.1
 GHz grade has no such failure in 40 seeds.
 
 *Vertical bank V2 (finding S3).* Not split. The grade's placed report
-(section 13.8) shows no V2 endpoint among the failing ones once SLVT is
-assigned, so the column-state read-to-write distance stays three.
+(run 25, runs/23_grade_1100.rst, section 3) has no failing endpoint, and
+the vertical bank's worst has +77.2 ps, so the column-state read-to-write
+distance stays three.
 
 *Horizontal loop.* Not restructured; SLVT by slack closes the loops within
 the budget.
@@ -1641,3 +1642,76 @@ Each added stage changes latency and not function: the grade's output
 follows its input one cycle later than the 1.0 GHz grade's. The locked
 bench, coverage, mutants, the four-state check and the gate-level runs are
 run on both grades (section 13.7).
+
+13.5 Power
+----------
+
+The grade's goals in ``signoff/diffa_cae_1100.toml`` are those of the
+architecture plan's section 9.4: logic power at most 13.5 mW and clock
+power at most 2.95 mW at SS with the workload, with the macro powers of the
+grade's limits (11.0, 6.6 and 3.3 mW). ``make power-classes`` reads the
+grade's limits for the macro powers.
+
+13.6 Footprint
+--------------
+
+Floorplan, power grid, M7 reservation, scan stitching and spares are the
+1.0 GHz grade's scripts unchanged, so ``make check-floorplan`` judges the
+grade by the same 26 items. ``make pin-compare`` compares every pin
+rectangle and the outline of the grade's abstract with release 1.3's pin
+list (``tests/cases/pins/release_1_3.pins``, written from run 21's LEF) and
+fails on any difference; ``make pin-compare-selftest`` requires it to
+refuse a list with one pin moved by one track.
+
+13.7 Verification of the grades
+-------------------------------
+
+Both grades run the locked bench, coverage and mutants (``make function``
+and ``make function GRADE=1100``), the four-state check and the gate-level
+runs of the sign-off. In the 1.1 GHz grade Verilator stops ``table_race``
+seed 4 before any check ("Missed a time slot"), so bench, coverage, mutants
+and two gate-level runs stay open with ``tool:`` rows in
+``signoff/pending``. ``make function-standin`` runs the same checks on a
+copy of the design list without that run, and ``make race-sweep`` runs the
+table race over 40 seeds and fails on any design failure; it fails on
+release 1.3's RTL (section 13.4).
+
+``make netlist-equiv`` compares the 1.0 GHz grade's synthesis with release
+1.3's (``make release-netlist`` synthesizes commit 7e1ac08): the same
+registers, clock gates and macros under the same names and cells, then ABC
+(``cec``) on combinational views in which each of them is cut into inputs
+and outputs named after the instance. It proved the two equal in 3.4 s.
+``make netlist-equiv-selftest`` requires it to refuse a copy with one AND2
+turned into an OR2.
+
+13.8 Results
+------------
+
+Runs 24 (1.0 GHz) and 25 (1.1 GHz) were built side by side from f807f10
+(runs/23_grade_1100.rst). The grade meets setup at 909 ps (+1.0 ps at SS),
+hold (+7.6 ps at FF), logic power (12.476 mW), IR (0.90%), the clock tree
+targets, the footprint and the SLVT cap (4.4%, 2,069 cells), and misses
+the clock power goal (3.064 mW): ``clk``'s top tree has 129 sinks, one more
+than two levels of quarters serve, and took a third level.
+
+SLVT cells of run 25 by class (``make class-report GRADE=1100
+CLASS_SLVT=1`` on the final database with the sign-off extraction), against
+the budget of section 13.3:
+
+================================ ======= ======
+Class                            SLVT    Budget
+================================ ======= ======
+Horizontal lanes                   1,006  4,700
+Vertical bank V2                     686  3,400
+Booth-select copies and buffers        0    300
+Input stream                           3    200
+Winner                                95    300
+Output FIFO and ``m_axis``           130    400
+Other paths                          114    500
+Clock gates, clones, tree cells       38    300
+Total logic cells                  2,072 10,100
+================================ ======= ======
+
+The table leaves out 1,702 SLVT filler cells, which the SLVT cap does not
+count.
+

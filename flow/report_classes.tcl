@@ -282,6 +282,10 @@ if {[info exists ::env(CLASS_SLVT)] && $::env(CLASS_SLVT)} {
     }
     set slvt_total 0
     foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"] {
+        set ref [get_property $cell ref_name]
+        if {[string match {TAPCELL*} $ref] || [string match {DECAP*} $ref] || [string match {FILLER*} $ref]} {
+            continue
+        }
         incr slvt_total
         set name [get_full_name $cell]
         set ref  [get_property $cell ref_name]
