@@ -511,8 +511,10 @@ CI_TESTS     := model-test function xcheck lefcheck-selftest pin-map-selftest pi
 # own build folder. The sub-make shares the job slots of make ci.
 CI_GRADE_TESTS := function xcheck early ci-floorplan
 
+# The parent exports NETLIST, SDC and VIEWS_DIR of the 1.0 GHz grade, which
+# the sub-make would otherwise take over
 ci-grade-1100:
-	$(MAKE) GRADE=1100 $(CI_GRADE_TESTS)
+	env -u NETLIST -u SDC -u VIEWS_DIR $(MAKE) GRADE=1100 $(CI_GRADE_TESTS)
 
 # The sign-off groups and the flow run side by side. Every check on the
 # placed database waits for repair and reads it only. The four scan shift
