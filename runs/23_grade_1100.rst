@@ -130,7 +130,26 @@ Run and command                  Verdict
                                  pass, 0 fail, 14 stopped by Verilator.
 ================================ ==========================================
 
-The record and release verdicts are in the README.
+On the same databases at e8dd7cd (no flow input changed):
+
+================================ ==========================================
+Run and command                  Verdict
+================================ ==========================================
+24 ``--record``                  SIGNOFF PASS, 27 passed; ``diffa_cae`` rows
+                                 of ``runs/signoff.csv`` rewritten
+24 ``--release``                 SIGNOFF PASS, 28 passed; no row of ``diffa_cae`` pending
+25 ``--record``                  SIGNOFF OPEN, 22 passed; open bench,
+                                 coverage, mutants, gatesim and goals;
+                                 ``diffa_cae_1100`` rows written
+24, 25 ``make timing-reports``   exception reports of both grades in func:
+                                 the same 13 report lines, exceptions and
+                                 endpoint counts, the one-period bounds at
+                                 1000 and 909 ps
+================================ ==========================================
+
+The two ``--record`` runs wrote their rows into two checkouts; the
+committed ``runs/signoff.csv`` holds both sets as written, with the ECO
+rows of run 22.
 
 6 Figures (SS unless noted)
 ===========================

@@ -47,9 +47,10 @@ and change no flow input.
 | Run | Verdict |
 |---|---|
 | 24 `make signoff` (1.0 GHz) | SIGNOFF PASS, 28 passed; check-floorplan 26/26, scan shift, four-state, pins, branch report, power classes pass; views 9/9 after the SDC writer fix |
-| 24 `--record`, `--release` | see runs/23_grade_1100.rst, section 5, and the note below |
+| 24 `--record` (e8dd7cd) | SIGNOFF PASS, 27 passed; run 24's figures written to `runs/signoff.csv` |
+| 24 `--release` (e8dd7cd) | **SIGNOFF PASS, 28 passed**, nothing of `diffa_cae` pending |
 | 25 `make signoff GRADE=1100` | SIGNOFF FAIL, 22 passed; failed gatesim (Verilator stop), goals (clock power) and record (no row yet); open bench, coverage, mutants |
-| 25 `--record` | see the note below |
+| 25 `--record` (e8dd7cd) | SIGNOFF OPEN, 22 passed; open bench, coverage, mutants, gatesim (Verilator stop) and goals (clock power); `diffa_cae_1100` rows written |
 | 23 stand-ins | `make function-standin GRADE=1100`: bench 16/16, coverage 3/3, mutants 2/2 pass; `make race-sweep GRADE=1100`: 0 of 40 seeds fail, 14 stopped by Verilator |
 
 The README's figures come from runs 24 and 25 (commit f807f10) unless
@@ -270,11 +271,18 @@ integration.
     make drc-markers     # the sign-off's DRC markers by rule and by location (cell, macro, grid, routing)
     make cell-report     # placed cells by kind
     make eco-rehearsal ECO_RELEASE=<folder>  # the metal-only ECO of eco/rehearsal and its sign-off
+    make signoff GRADE=1100   # any target above for the 1.1 GHz grade, in build/grade_1100
+    make class-report         # failing endpoints and their cells by path class, worst 20 in detail
+    make worst-paths          # worst 10 setup endpoints at SS and hold endpoints at FF
+    make pin-compare          # the abstract's pins and outline against release 1.3's
+    make netlist-equiv        # the 1.0 GHz netlist against release 1.3's (make release-netlist first)
+    make race-sweep           # the locked bench's table race over 40 seeds
+    make function-standin     # bench, coverage, mutants without the runs that Verilator stops
 
-`make ci` runs its checks as jobs of one make (`CI_JOBS`, 8): from a clean
-clone with an empty HOME it took 7.6 minutes (454 s) at THREADS=4 on
-commit 7e1ac08, beside a flow run (22.4 minutes when its checks ran one
-after another).
+`make ci` runs its checks as jobs of one make (`CI_JOBS`, 8), the 1.1 GHz
+grade's through its early sign-off among them: from a clean clone with an
+empty HOME it took 10.9 minutes (655 s) at THREADS=4 on commit ae1f44a,
+beside three sign-off runs (7.6 minutes at 7e1ac08 before the grade).
 `build/` holds every product and can be a link to a cache folder. The flow
 needs OpenROAD, Yosys with `read_slang`, OpenSTA, Verilator, Icarus
 Verilog, KLayout, ImageMagick (for `make picture`), Python 3 with pytest,
