@@ -257,7 +257,13 @@ puts "Leaf level        $leaf_count leaf buffers, [llength $pseudo_gates] pseudo
 # twice for each level, and a buffer at the centroid of each quarter drives
 # it, down to top_fanout sinks a buffer. A buffer at the port feeds a root
 # buffer at the centroid of all sinks.
-set top_fanout   8
+# Two levels serve top_fanout * 16 sinks. At 8 a buffer, the 1.1 GHz
+# grade's 129 clk sinks (run 25) took a third level: 16 trunk and 48 more
+# bottom buffers, 0.30 mW of clock power at the workload over run 21's two
+# levels. At 10, up to 160 sinks stay on two levels, each bottom buffer
+# (BUFx12) driving 8 to 10 of them. hclk (133 sinks in run 24) also drops
+# from three levels to two.
+set top_fanout   10
 set trunk_buffer BUFx16f_ASAP7_75t_L
 
 proc quarters {points} {
