@@ -309,9 +309,23 @@ file mkdir $pnr_dir/reports
 write_def $pnr_dir/eco_metal_held.def
 
 # The router may move held wires from its fourth pass on, which the release
-# database would not follow. The passes stop at ECO_PASSES, and any held
+# database would not follow. The passes stop at ECO_PASSES, else at the
+# number in the file passes beside the change file, else at 2, and any held
 # net that moved stops the stage below.
-set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 2}]
+set passes_file [file join [file dirname $eco_file] passes]
+if {[info exists ::env(ECO_PASSES)]} {
+    set passes $::env(ECO_PASSES)
+} elseif {[file exists $passes_file]} {
+    set handle [open $passes_file]
+    set passes [string trim [regsub -all -line {#.*$} [read $handle] ""]]
+    close $handle
+} else {
+    set passes 2
+}
+if {![string is integer -strict $passes] || $passes < 1} {
+    error "router passes '$passes' are not a positive number"
+}
+puts "Router passes     $passes"
 detailed_route \
     -droute_end_iter $passes \
     -output_drc      $pnr_dir/reports/eco_metal_drc.rpt \

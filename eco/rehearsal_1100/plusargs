@@ -1,0 +1,1 @@
+registers +metal_rev=1
