@@ -374,8 +374,14 @@ function:
 # on the bench binary that make function built. It fails on release 1.3's
 # RTL (seeds 21, 27 and 29 at 1.0 ns: a TUSER beat accepted in the cycle
 # that the request falls is dropped), which the 1.1 GHz grade mends.
+# signoff 1.6d leaves the objects of its bench but not the linked binary,
+# which is linked again from them when missing.
+RACE_OBJ     := $(BUILD)/signoff/function/bench/obj
+
 race-sweep:
-	python3 tests/racesweep/race_sweep.py --bench $(BUILD)/signoff/function/bench/obj/bench \
+	@test -x $(RACE_OBJ)/bench || test ! -f $(RACE_OBJ)/Vbench.mk || \
+	    $(MAKE) -s -C $(RACE_OBJ) -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=
+	python3 tests/racesweep/race_sweep.py --bench $(RACE_OBJ)/bench \
 	    --period $$(python3 -c 'print($(CLK_PERIOD) / 1000)') --test table_race --seeds 40
 
 # Stand-in for the checks that a Verilator stop leaves unrun

@@ -1652,6 +1652,14 @@ power at most 2.95 mW at SS with the workload, with the macro powers of the
 grade's limits (11.0, 6.6 and 3.3 mW). ``make power-classes`` reads the
 grade's limits for the macro powers.
 
+Run 25 missed the clock power goal (3.064 mW). ``clk``'s top tree had 129
+sinks, one more than two levels of quarters serve at 8 a bottom buffer, and
+the third level cost 0.30 mW. From ff6dd28 a bottom buffer drives up to 10
+sinks (``top_fanout`` in flow/cts.tcl), so two levels serve up to 160; the
+change applies to both grades and both clocks. In run 27 the grade's clock
+power is 2.626 mW, and the 1.0 GHz grade's 2.257 mW in run 26
+(runs/26_release_1_4.rst, section 2).
+
 13.6 Footprint
 --------------
 
@@ -1671,7 +1679,10 @@ and ``make function GRADE=1100``), the four-state check and the gate-level
 runs of the sign-off. In the 1.1 GHz grade Verilator stops ``table_race``
 seed 4 before any check ("Missed a time slot"), so bench, coverage, mutants
 and two gate-level runs stay open with ``tool:`` rows in
-``signoff/pending``. ``make function-standin`` runs the same checks on a
+``signoff/pending``. The stop follows a negative wait in the locked bench's
+``offer_tuser_at``: in a printing copy of the bench, all 14 of 40 seeds at
+0.909 ns that asked for one stopped, and no other (runs/26_release_1_4.rst,
+section 7). ``make function-standin`` runs the same checks on a
 copy of the design list without that run, and ``make race-sweep`` runs the
 table race over 40 seeds and fails on any design failure; it fails on
 release 1.3's RTL (section 13.4).
@@ -1687,31 +1698,30 @@ turned into an OR2.
 13.8 Results
 ------------
 
-Runs 24 (1.0 GHz) and 25 (1.1 GHz) were built side by side from f807f10
-(runs/23_grade_1100.rst). The grade meets setup at 909 ps (+1.0 ps at SS),
-hold (+7.6 ps at FF), logic power (12.476 mW), IR (0.90%), the clock tree
-targets, the footprint and the SLVT cap (4.4%, 2,069 cells), and misses
-the clock power goal (3.064 mW): ``clk``'s top tree has 129 sinks, one more
-than two levels of quarters serve, and took a third level.
+Runs 26 (1.0 GHz) and 27 (1.1 GHz) were built side by side from ff6dd28
+(runs/26_release_1_4.rst). The grade meets setup at 909 ps (+4.5 ps at SS),
+hold (+8.9 ps at FF), logic power (12.083 mW), clock power (2.626 mW), IR
+(0.90%), the clock tree targets, the footprint and the SLVT cap (4.9%,
+2,316 cells). The runs before, 24 and 25 from f807f10, are in
+runs/23_grade_1100.rst; run 25 missed the clock power goal (section 13.5).
 
-SLVT cells of run 25 by class (``make class-report GRADE=1100
+SLVT cells of run 27 by class (``make class-report GRADE=1100
 CLASS_SLVT=1`` on the final database with the sign-off extraction), against
 the budget of section 13.3:
 
 ================================ ======= ======
 Class                            SLVT    Budget
 ================================ ======= ======
-Horizontal lanes                   1,006  4,700
-Vertical bank V2                     686  3,400
+Horizontal lanes                   1,141  4,700
+Vertical bank V2                     735  3,400
 Booth-select copies and buffers        0    300
 Input stream                           3    200
-Winner                                95    300
-Output FIFO and ``m_axis``           130    400
-Other paths                          114    500
-Clock gates, clones, tree cells       38    300
-Total logic cells                  2,072 10,100
+Winner                               129    300
+Output FIFO and ``m_axis``           169    400
+Other paths                          120    500
+Clock gates, clones, tree cells       19    300
+Total logic cells                  2,316 10,100
 ================================ ======= ======
 
-The table leaves out 1,702 SLVT filler cells, which the SLVT cap does not
-count.
-
+The class report leaves filler, decap and tap cells out, as the SLVT cap
+does.

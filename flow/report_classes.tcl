@@ -338,9 +338,26 @@ puts [format "%8s %-11s %5s %8s %8s  %s" "Slack" Class Depth "Cell ps" "Wire ps"
 set json_file $::env(PNR_DIR)/classes_worst.json
 report_checks -path_delay max -corner $corner -path_group clk -group_path_count $worst \
     -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack -format json > $json_file
+# The timer's first warning of a run (STA-1010, no common period of clk and
+# hclk) lands in the redirected file ahead of the JSON; any other text
+# there stops the report.
 set stream [open $json_file]
-set report [::json::json2dict [read $stream]]
+set text   [read $stream]
 close $stream
+set start  [string first "\{" $text]
+if {$start < 0} {
+    error "$json_file holds no JSON"
+}
+foreach line [split [string range $text 0 [expr {$start - 1}]] \n] {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    if {![string match {\[WARNING STA-1010\]*} $line]} {
+        error "$json_file: '$line' ahead of the JSON"
+    }
+    puts $line
+}
+set report [::json::json2dict [string range $text $start end]]
 set listed [find_timing_paths -path_delay max -corner $corner -path_group clk -group_path_count $worst \
                 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
 if {[llength $listed] != [llength [dict get $report checks]]} {

@@ -288,3 +288,5 @@ Run 24, hold at FF:
 * The grade's clock power goal: one attempt (section 6); the fix at its
   cause, the level count of the top tree, needs a flow change that
   rebuilds both grades.
+
+Both were taken up in runs 26 to 28 (runs/26_release_1_4.rst).

@@ -43,6 +43,12 @@ Run Stage reached              Commit         WNS (ps) TNS (ps)   Hold     Overf
     1.4, signed off
 25  1.1 GHz grade of release   f807f10 (r)    +1.0     0          +7.6     0        0     6,961       23_grade_1100.rst
     1.4, open
+26  1.0 GHz grade of release   ff6dd28 (s)    +19.2    0          +9.7     0        0     6,709       26_release_1_4.rst
+    1.4, signed off
+27  1.1 GHz grade of release   ff6dd28 (s)    +4.5     0          +8.9     0        0     6,936       26_release_1_4.rst
+    1.4, tool stop open
+28  metal-only ECO rehearsal   996e54d (t)    +4.5     0          +8.9     --       0     6,936       26_release_1_4.rst
+    on the 1.1 GHz grade
 === ========================== ============== ======== ========== ======== ======== ===== =========== =========================
 
 Notes: (a) the scripts before the legalization fix. (b) synthesized area,
@@ -89,7 +95,13 @@ the grade's flow; its sign-off failed the clock power goal (3.064 mW) and
 the gate-level and bench runs that Verilator stops (table_race seed 4).
 (r) clean builds of both grades from f807f10 side by side at 8 threads;
 ``--record`` and ``--release`` run on the same databases at later commits
-that change no flow input (runs/23_grade_1100.rst).
+that change no flow input (runs/23_grade_1100.rst). (s) clean builds of
+both grades from ff6dd28 side by side at 8 threads, with two top-tree
+levels for up to 160 sinks; ``--record`` and ``--release`` at 996e54d,
+which changes no input of the build. Run 26's ``--release`` passes; run
+27's fails only the four checks that Verilator's stop in ``table_race``
+seed 4 leaves open. (t) the grade's change file on a kept copy of run 27's
+final folder, not released.
 
 A release is the commit on which a clean ``make signoff`` passes, with flow
 inputs equal to those of the run that signed it off.
@@ -97,8 +109,9 @@ Runs 01 to 03 are unplaced or placed estimates. Run 03's hold is with ideal
 clocks. Runs 04 to 09 are signoff's figures on extracted parasitics. Run 09
 changes only the power grid of run 08 (release 1.0).
 
-``runs/signoff.csv`` holds the main figures of run 24 (the 1.0 GHz grade
-of release 1.4; run 21's until then), of run 25 (``diffa_cae_1100``) and
-the ECO sign-off's figures of run 22 (``diffa_cae_eco``). It is written by
+``runs/signoff.csv`` holds the main figures of run 26 (the 1.0 GHz grade
+of release 1.4), of run 27 (``diffa_cae_1100``) and the ECO sign-offs'
+figures of run 22 (``diffa_cae_eco``) and run 28
+(``diffa_cae_1100_eco``). It is written by
 ``signoff run signoff/diffa_cae.toml --record`` and must not be edited. The
 record check compares later runs with it.

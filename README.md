@@ -11,49 +11,54 @@ and the previous guide row.
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed block of run 21 (release 1.3): the macro row
-along the north edge, the datapath below it, the input stream on the west
-edge, the output stream on the east edge and the AHB, clock and scan pins on
-the south edge. The 1.1 GHz grade's routed block of run 25 is
-[doc/layout_1100.png](doc/layout_1100.png), on the same footprint.
+The picture shows the routed block of run 26 (the 1.0 GHz grade of release
+1.4): the macro row along the north edge, the datapath below it, the input
+stream on the west edge, the output stream on the east edge and the AHB,
+clock and scan pins on the south edge. The 1.1 GHz grade's routed block of
+run 27 is [doc/layout_1100.png](doc/layout_1100.png), on the same
+footprint.
 
 ## Status
 
 Release 1.4 has two speed grades of the same footprint, built from commit
-f807f10 side by side (runs 24 and 25, runs/23_grade_1100.rst): the 1.0 GHz
+ff6dd28 side by side (runs 26 and 27, runs/26_release_1_4.rst): the 1.0 GHz
 grade (`diffa_cae`, `make signoff`) and the 1.1 GHz grade
 (`diffa_cae_1100`, `make signoff GRADE=1100`, build folder
 `build/grade_1100`). The grade is chosen by a package file of each design
 list (`rtl/grade/`), and only the 1.1 GHz grade has the input register
 stage (doc/plan.rst, section 13). Later commits add records, documents,
-report scripts and two fixes of report writers (views SDC, power classes)
-and change no flow input.
+the grade's ECO change file, a fix of the class report's JSON reading and
+the ECO stage's router passes, and change no input of the build.
 
-- **1.0 GHz grade: signed off at release 1.3 (ee39322, run 21).** Its
-  netlist at f807f10 has release 1.3's registers under the same names and
-  is proved equal to it (`make netlist-equiv`); run 24 rebuilt it: `make
-  signoff` SIGNOFF PASS, 28 passed. Its `--record` and `--release` verdicts
-  at the landing commit are in the table below.
-- **1.1 GHz grade: open.** Run 25 meets timing at 909 ps at every corner
-  (setup +1.0 ps at SS, hold +7.6 ps at FF), logic power (12.476 mW, at
-  most 13.5), IR, the clock tree targets, the footprint (pins equal release
-  1.3's), scan and SLVT (4.4%). It misses the clock power goal (3.064 mW,
-  at most 2.95) after one attempt, and Verilator stops the bench, coverage,
-  mutant and gate-level runs of `table_race` seed 4 before any check
-  (`tool:` rows in `signoff/pending`, with `make function-standin` and
-  `make race-sweep` standing in: both pass). Its metal-only ECO rehearsal
-  was not run.
+- **1.0 GHz grade: signed off (run 26).** Its netlist has release 1.3's
+  registers under the same names and is proved equal to it (`make
+  netlist-equiv`). Run 26: `make signoff` SIGNOFF PASS, 28 passed;
+  `--record` PASS; `--release` **SIGNOFF PASS, 28 passed**, nothing of
+  `diffa_cae` pending.
+- **1.1 GHz grade: every target met; not signed off, for a tool stop.**
+  Run 27 meets timing at 909 ps at every corner (setup +4.5 ps at SS, hold
+  +8.9 ps at FF), logic power (12.083 mW, at most 13.5), clock power (2.626
+  mW, at most 2.95), IR, the clock tree targets, the footprint (pins equal
+  release 1.3's), scan and SLVT (4.9%). Verilator stops the bench,
+  coverage, mutant and gate-level runs of `table_race` seed 4 before any
+  check, on a negative wait of the locked bench (`tool:` rows in
+  `signoff/pending`; `make function-standin` and `make race-sweep` stand
+  in and pass), so `--release` fails on those four checks and on nothing
+  else. Its metal-only ECO rehearsal (run 28) routed clean and passes every
+  ECO check but the same stopped runs.
 
 | Run | Verdict |
 |---|---|
-| 24 `make signoff` (1.0 GHz) | SIGNOFF PASS, 28 passed; check-floorplan 26/26, scan shift, four-state, pins, branch report, power classes pass; views 9/9 after the SDC writer fix |
-| 24 `--record` (e8dd7cd) | SIGNOFF PASS, 27 passed; run 24's figures written to `runs/signoff.csv` |
-| 24 `--release` (e8dd7cd) | **SIGNOFF PASS, 28 passed**, nothing of `diffa_cae` pending |
-| 25 `make signoff GRADE=1100` | SIGNOFF FAIL, 22 passed; failed gatesim (Verilator stop), goals (clock power) and record (no row yet); open bench, coverage, mutants |
-| 25 `--record` (e8dd7cd) | SIGNOFF OPEN, 22 passed; open bench, coverage, mutants, gatesim (Verilator stop) and goals (clock power); `diffa_cae_1100` rows written |
-| 23 stand-ins | `make function-standin GRADE=1100`: bench 16/16, coverage 3/3, mutants 2/2 pass; `make race-sweep GRADE=1100`: 0 of 40 seeds fail, 14 stopped by Verilator |
+| 26 `make signoff` (1.0 GHz, ff6dd28) | SIGNOFF PASS, 28 passed; check-floorplan 26/26, scan shift, four-state, views 9/9, pins, branch report, power classes pass |
+| 26 `--record` (996e54d) | SIGNOFF PASS, 27 passed; run 26's figures written to `runs/signoff.csv` |
+| 26 `--release` (996e54d) | **SIGNOFF PASS, 28 passed**, nothing of `diffa_cae` pending |
+| 27 `make signoff GRADE=1100` (ff6dd28) | SIGNOFF FAIL, 22 passed; failed goals (the stale pending row of clock power, which passes) and record (logic power 3% below run 25's); open bench, coverage, mutants, gatesim (Verilator stop); project checks pass |
+| 27 `--record` (996e54d) | SIGNOFF OPEN, 23 passed; open bench, coverage, mutants, gatesim; `diffa_cae_1100` rows written |
+| 27 `--release` (996e54d) | SIGNOFF FAIL, 24 passed; failed bench, coverage, mutants, gatesim (the `tool:` rows), every other check passes |
+| 27 stand-ins | `make function-standin GRADE=1100 STANDIN_CHECKS=design,gatesim`: gatesim 22 of 22 without the stopped runs; `make race-sweep GRADE=1100`: 26 of 40 seeds pass, 0 fail, 14 stopped by Verilator; bench, coverage and mutants stand-in of run 25 (RTL unchanged): 16/16, 3/3, 2/2 |
+| 28 `make eco-rehearsal GRADE=1100` (996e54d, on run 27) | routed clean, metal-only (M1 to M6), spares, views 9/9; ECO sign-off SIGNOFF FAIL, 24 passed (no record row yet), then `--record` SIGNOFF OPEN, 24 passed: open bench, coverage, mutants, gatesim (Verilator stop); stand-in on the patched design list passes |
 
-The README's figures come from runs 24 and 25 (commit f807f10) unless
+The README's figures come from runs 26 and 27 (commit ff6dd28) unless
 another run is named; the table of targets below is release 1.3's (run 21,
 commit 7e1ac08) for the 1.0 GHz grade, and the grade's own is after it.
 
@@ -66,32 +71,36 @@ The RTL was frozen at commit 787dd04, with the outline fixed at 201.960 x
 after the freeze for integration (doc/plan.rst, section 9.1), and release
 1.4 the 1.1 GHz grade's input register stage (section 13.4).
 
-### 1.1 GHz grade (run 25, commit f807f10)
+### 1.1 GHz grade (run 27, commit ff6dd28)
 
 | Target | Limit | Measured |
 |---|---|---|
-| Setup at SS, TT, FF in `func` at 909 ps | >= 0 | +1.0, +115.8, +164.4 ps |
-| Hold at SS, TT, FF in `func` | >= 0 | +29.9, +17.6, +7.6 ps |
-| Setup in `shift` | >= 0 | +4,743.0 ps |
-| Logic power, workload at SS | <= 13.5 mW | 12.476 mW |
-| Clock power, workload at SS | <= 2.95 mW | 3.064 mW, **missed** |
-| Power at SS | | 85.7 mW, 73.2 mW of it SRAM at 11.0, 6.6 and 3.3 mW a macro (estimate) |
-| SLVT share | <= 25% | 4.4% of 47,410 cells |
+| Setup at SS, TT, FF in `func` at 909 ps | >= 0 | +4.5, +120.7, +168.1 ps |
+| Hold at SS, TT, FF in `func` | >= 0 | +35.2, +20.4, +8.9 ps |
+| Setup in `shift` | >= 0 | +4,740.0 ps |
+| Logic power, workload at SS | <= 13.5 mW | 12.083 mW |
+| Clock power, workload at SS | <= 2.95 mW | 2.626 mW |
+| Power at SS | | 85.3 mW, 73.2 mW of it SRAM at 11.0, 6.6 and 3.3 mW a macro (estimate) |
+| SLVT share | <= 25% | 4.9% of 47,285 cells, each class within its budget (doc/plan.rst, 13.8) |
 | Static IR drop, worst rail at SS | <= 1.5% | 0.90% (estimate) |
-| Branch means of `clk`, insertion, port registers | 40 ps, 300 ps, 35 ps | 26.8 ps, 269.6 ps, 13.8 ps |
-| Clock slew at TT | <= 60 ps | 51.0 ps |
-| Pins and outline | equal to release 1.3's | 478 of 478 pin rectangles equal (`make pin-compare`) |
+| Branch means of `clk`, insertion, port registers | 40 ps, 300 ps, 35 ps | 27.9 ps, 256.2 ps, 13.0 ps |
+| Clock slew at TT | <= 60 ps | 50.8 ps |
+| Pins and outline | equal to release 1.3's | all pin rectangles equal (`make pin-compare`) |
 | Scan | 16 balanced chains | 16 of 431 or 432 flops |
-| Throughput, bit-exact | 1000 pixels per kcycle | 1000; bench 15 of 16 and gate-level 22 of 24 (the rest stopped by Verilator), stand-in 16 of 16 |
+| Throughput, bit-exact | 1000 pixels per kcycle | 1000; bench 15 of 16 and gate-level 22 of 24 (the rest stopped by Verilator), stand-ins pass |
 | DRC, LVS, router | 0 judged, clean, 0 | 0, clean, 0 |
+
+The 1.0 GHz grade's run 26: setup +19.2, +123.2, +180.6 ps and hold +9.7,
++10.6, +9.9 ps at SS, TT, FF; logic power 10.517 mW, clock power 2.257
+mW; 45,811 cells, 2.2% SLVT (runs/26_release_1_4.rst, section 5).
 
 ## Targets and results
 
 The targets of the specification, and the power and clock targets of
 release 1.3, are compared with the results of run 21 (commit 7e1ac08, the
-1.0 GHz grade as released in 1.3) in the following table; run 24's
-figures are in runs/23_grade_1100.rst, section 6. SRAM figures rest on typical-only abstract models and
-are estimates.
+1.0 GHz grade as released in 1.3) in the following table; run 26's
+figures are in runs/26_release_1_4.rst, section 5. SRAM figures rest on
+typical-only abstract models and are estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -137,22 +146,26 @@ here.
 
 ## Open points and known weaknesses
 
-- 1.1 GHz grade: clock power 3.064 mW against 2.95 mW. `clk`'s top tree has
-  129 sinks, one more than two levels of quarters serve at 8 a buffer
-  (flow/cts.tcl), so it took a third level (+0.30 mW in trunk and bottom
-  buffers). One attempt so far; the fix changes the flow of both grades.
-- 1.1 GHz grade: Verilator stops `table_race` seed 4 at 0.909 ns ("Missed
-  a time slot") in bench, coverage, mutants and gate-level runs. The same
-  stop hits release 1.3's RTL in 16 of 40 seeds at 0.909 ns and 19 of 40 at
-  1.0 ns; the locked bench's `offer_tuser_at` can ask for a negative delay.
+- 1.1 GHz grade, not signed off: Verilator stops `table_race` seed 4 at
+  0.909 ns ("Missed a time slot") in bench, coverage, mutants and
+  gate-level runs, and in the grade's ECO sign-off. The locked bench's
+  `offer_tuser_at` waits `HCLK_PERIOD / 2 + offset` with offsets down to
+  -2.5 ns; on a printing copy of the bench, all 14 of 40 seeds that asked
+  for a negative wait stopped and no other (runs/26_release_1_4.rst,
+  section 7). The bench is locked, so the rows stay `tool:` rows, and
+  `--release` of the grade fails on these four checks alone.
 - Both grades before release 1.4's 1.1 GHz stage: a TUSER beat accepted in
   the cycle in which the synchronized request falls is dropped. The locked
   bench's table race fails on seeds 21, 27 and 29 at 1.0 ns on release
   1.3's RTL (`make race-sweep`); the 1.0 GHz grade keeps it, since its
   netlist must equal release 1.3's, and the 1.1 GHz grade mends it.
-- 1.1 GHz grade: no metal-only ECO rehearsal yet.
-- The 1.0 GHz grade rebuilt in run 24 has hold +8.7 ps at SS against +35.0
-  in run 21, from a different but equivalent netlist text.
+- The 1.0 GHz grade of release 1.4 (run 26) has hold +9.7 ps at SS against
+  +35.0 in run 21, from a different but equivalent netlist text, and a
+  two-level `hclk` top tree (insertion 13 ps shorter at SS,
+  doc/integration.rst, section 2.2).
+- In run 27 one endpoint (`u_winner.held_cost[0]`) left detailed routing
+  26 ps short and only the ECO stage's path twins closed it (+4.5 ps);
+  the grade has the least setup margin of any release.
 
 - The gate clock arrivals of `clk` lie within 11.9 ps on the global route
   but spread over 17.3 ps after routing. The branch trim of the threshold
@@ -271,6 +284,7 @@ integration.
     make drc-markers     # the sign-off's DRC markers by rule and by location (cell, macro, grid, routing)
     make cell-report     # placed cells by kind
     make eco-rehearsal ECO_RELEASE=<folder>  # the metal-only ECO of eco/rehearsal and its sign-off
+    make eco-rehearsal GRADE=1100 ECO_NAME=rehearsal_1100 ECO_RELEASE=<folder>  # the same on the 1.1 GHz grade
     make signoff GRADE=1100   # any target above for the 1.1 GHz grade, in build/grade_1100
     make class-report         # failing endpoints and their cells by path class, worst 20 in detail
     make worst-paths          # worst 10 setup endpoints at SS and hold endpoints at FF
