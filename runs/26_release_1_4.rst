@@ -133,9 +133,10 @@ Run and command                  Verdict
                                  27's netlists: gatesim 22 of 22 without
                                  the stopped runs. ``make race-sweep
                                  GRADE=1100``: 26 of 40 seeds pass, 0 fail,
-                                 14 stopped by Verilator. The RTL stand-in
-                                 (bench, coverage, mutants) is run 25's:
-                                 the RTL and design list are unchanged
+                                 14 stopped by Verilator. ``make
+                                 function-standin GRADE=1100``: design,
+                                 bench (15 of 15), coverage (3 of 3) and
+                                 mutants (2 of 2) pass
 28 ``make eco-rehearsal``        SIGNOFF FAIL, 24 passed (section 8)
 28 ECO ``--record`` (996e54d)    SIGNOFF OPEN, 24 passed; open bench,
                                  coverage, mutants, gatesim;

@@ -55,7 +55,7 @@ the ECO stage's router passes, and change no input of the build.
 | 27 `make signoff GRADE=1100` (ff6dd28) | SIGNOFF FAIL, 22 passed; failed goals (the stale pending row of clock power, which passes) and record (logic power 3% below run 25's); open bench, coverage, mutants, gatesim (Verilator stop); project checks pass |
 | 27 `--record` (996e54d) | SIGNOFF OPEN, 23 passed; open bench, coverage, mutants, gatesim; `diffa_cae_1100` rows written |
 | 27 `--release` (996e54d) | SIGNOFF FAIL, 24 passed; failed bench, coverage, mutants, gatesim (the `tool:` rows), every other check passes |
-| 27 stand-ins | `make function-standin GRADE=1100 STANDIN_CHECKS=design,gatesim`: gatesim 22 of 22 without the stopped runs; `make race-sweep GRADE=1100`: 26 of 40 seeds pass, 0 fail, 14 stopped by Verilator; bench, coverage and mutants stand-in of run 25 (RTL unchanged): 16/16, 3/3, 2/2 |
+| 27 stand-ins | `make function-standin GRADE=1100 STANDIN_CHECKS=design,gatesim`: gatesim 22 of 22 without the stopped runs; `make race-sweep GRADE=1100`: 26 of 40 seeds pass, 0 fail, 14 stopped by Verilator; `make function-standin GRADE=1100` (996e54d): bench 15/15, coverage 3/3, mutants 2/2 |
 | 28 `make eco-rehearsal GRADE=1100` (996e54d, on run 27) | routed clean, metal-only (M1 to M6), spares, views 9/9; ECO sign-off SIGNOFF FAIL, 24 passed (no record row yet), then `--record` SIGNOFF OPEN, 24 passed: open bench, coverage, mutants, gatesim (Verilator stop); stand-in on the patched design list passes |
 
 The README's figures come from runs 26 and 27 (commit ff6dd28) unless
