@@ -43,7 +43,7 @@ export FLOW_HOME PLATFORM_DIR LIB_DIR SYNTH_DIR PNR_DIR NETLIST SDC THREADS DESI
 
 .PHONY: all synth libs floorplan scan tapcell pdn reserve place spares repair \
         branch-report cell-report spare-report spare-report-selftest congestion image check-floorplan timing-reports ir-map ir-trial ir-typical pin-map pin-map-selftest pin-compare pin-compare-selftest class-report worst-paths ci clean-pnr FORCE \
-        model-test vectors function netlist-equiv netlist-equiv-selftest release-netlist race-sweep function-standin hold-probe xcheck scan-sim scan-selftest early signoff picture
+        model-test vectors function netlist-equiv netlist-equiv-selftest release-netlist race-sweep hold-probe xcheck scan-sim scan-selftest early signoff picture
 .DELETE_ON_ERROR:
 
 all: repair
@@ -371,9 +371,7 @@ function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
 
 # The locked bench's table race over seeds 1 to 40 at the grade's period,
-# on the bench binary that make function built. It fails on release 1.3's
-# RTL (seeds 21, 27 and 29 at 1.0 ns: a TUSER beat accepted in the cycle
-# that the request falls is dropped), which the 1.1 GHz grade mends.
+# on the bench binary that make function built. Every seed must pass.
 # signoff 1.6d leaves the objects of its bench but not the linked binary,
 # which is linked again from them when missing.
 RACE_OBJ     := $(BUILD)/signoff/function/bench/obj
@@ -383,22 +381,6 @@ race-sweep:
 	    $(MAKE) -s -C $(RACE_OBJ) -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=
 	python3 tests/racesweep/race_sweep.py --bench $(RACE_OBJ)/bench \
 	    --period $$(python3 -c 'print($(CLK_PERIOD) / 1000)') --test table_race --seeds 40
-
-# Stand-in for the checks that a Verilator stop leaves unrun
-# (signoff/pending): bench, coverage and mutants, and after layout the
-# gate-level runs (STANDIN_CHECKS=design,gatesim), on a copy of the design
-# list without the runs named in tests/racesweep/stopped_runs
-STANDIN_DIR    := $(BUILD)/standin
-STANDIN_CHECKS ?= design,bench,coverage,mutants
-
-function-standin:
-	@mkdir -p $(STANDIN_DIR)
-	python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); drop=set(l.strip() for l in open(sys.argv[2]) if l.strip() and not l.startswith("#")); \
-	    kept=[a for a in d["bench"]["plusargs"] if a not in drop]; assert len(kept) < len(d["bench"]["plusargs"]), "no run dropped"; \
-	    d["bench"]["plusargs"]=kept; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
-	    $(DESIGN_JSON) tests/racesweep/stopped_runs $(STANDIN_DIR)/design.json
-	$(SIGNOFF) --only $(STANDIN_CHECKS) -D design=$(STANDIN_DIR)/design.json -j 4 \
-	    --out $(BUILD)/signoff/standin
 
 # The 1.0 GHz grade's synthesized netlist against release 1.3's: the same
 # registers under the same names, and the logic between them proved equal.

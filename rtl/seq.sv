@@ -91,16 +91,18 @@ module seq (
     // five beats of a frame always share one row. Faster grades take the
     // beat from the input register (in_port), one cycle after the pins.
     assign take           = INPUT_STAGE ? beat_valid : s_axis_tvalid & s_axis_tready;
-    assign start          = (state == FRAME_WAIT) & take & (INPUT_STAGE ? beat_user : s_axis_tuser)
-                          & (INPUT_STAGE | request_seen);
 
-    // In faster grades s_axis_tready itself qualifies a frame start: a
-    // registered TUSER beat starts a frame whenever the pins accepted it in
-    // FRAME_WAIT. A TUSER beat accepted in FRAME_WAIT keeps the pins open
-    // for its frame's next beat even if the request has just fallen, since
-    // its frame starts only in the next cycle. This one gate is the only
+    // s_axis_tready itself qualifies a frame start: in FRAME_WAIT it is high
+    // only after a cycle with the synchronized request, and the acknowledge
+    // is then high, so every TUSER beat that the pins accept there starts a
+    // frame, even in the cycle in which the request falls.
+    assign start          = (state == FRAME_WAIT) & take & (INPUT_STAGE ? beat_user : s_axis_tuser);
+
+    // In faster grades the frame starts one cycle after the pins accepted
+    // its TUSER beat, so that beat keeps the pins open for its frame's next
+    // beat even if the request has just fallen. This one gate is the only
     // logic between the stream inputs and a flip-flop other than the input
-    // register; the acknowledge is held meanwhile (busy).
+    // register.
     assign tuser_taken    = INPUT_STAGE & (state == FRAME_WAIT) & s_axis_tvalid & s_axis_tready & s_axis_tuser;
     assign row_is_last    = row == work_last_row;
     assign stripe_is_last = stripe == work_last_stripe;
@@ -134,10 +136,11 @@ module seq (
 
     assign store      = (state == FRAME_ACCEPT) & take | start;
     assign open_next  = (state_next == FRAME_ACCEPT) | (state_next == FRAME_WAIT) & request_seen | tuser_taken;
-    // In faster grades the core also counts as busy while s_axis_tready is
-    // high or a beat waits in the input register, so that the acknowledge
-    // cannot fall between the acceptance of a TUSER beat and its frame start
-    assign busy       = (state != FRAME_WAIT) | INPUT_STAGE & (s_axis_tready | beat_valid);
+    // The core counts as busy in the cycle of a frame start, so that the
+    // acknowledge stays high into the frame. In faster grades it is also
+    // busy while s_axis_tready is high or a beat waits in the input
+    // register, between the acceptance of a TUSER beat and its frame start.
+    assign busy       = (state != FRAME_WAIT) | (INPUT_STAGE ? s_axis_tready | beat_valid : start);
     assign frame_done = end_now;
 
     // ------------------------------------------------------------------------
@@ -240,7 +243,7 @@ module seq (
     // ------------------------------------------------------------------------
 
     // The fabric registers cannot change while the acknowledge is high, and
-    // start requires the synchronized request, so they are stable here.
+    // it is high at every frame start, so they are stable here.
     always_ff @(posedge clk) begin
         if (rst) begin
             work_pass        <= 1'b0;

@@ -6,8 +6,7 @@
 # Runs one test of the bench that the sign-off built (its Verilator binary)
 # at the grade's clk period for each seed, and sorts the runs into passes,
 # design failures (BENCH FAIL) and runs that Verilator stopped ("Missed a
-# time slot"), which check nothing. Exit 1 if any run failed, if a run ended
-# in any other way, or if no run passed.
+# time slot"), which check nothing. Exit 1 unless every run passed.
 #
 #   race_sweep.py --bench BINARY --period NS [--test table_race] [--seeds 40]
 
@@ -59,10 +58,10 @@ def main():
             print(f"{kind:8s} {options.test} seed {seed}: {text}")
     print(f"{options.test} at {options.period} ns, seeds 1 to {options.seeds}: {counts['pass']} passed, "
           f"{counts['fail']} failed, {counts['stopped']} stopped by Verilator, {counts['other']} ended otherwise")
-    if counts["fail"] or counts["other"] or counts["pass"] == 0:
+    if counts["pass"] != options.seeds:
         print("FAIL")
         return 1
-    print("PASS no design failure; the stopped runs checked nothing")
+    print("PASS")
     return 0
 
 
