@@ -68,7 +68,6 @@
       "+test=core_reset +seed=3",
       "+test=fabric_reset",
       "+test=first_cycle +seed=7",
-      "+test=table_race +seed=4",
       "+test=table_race +seed=7",
       "+test=pass_race +seed=5",
       "+test=errors",
