@@ -383,13 +383,17 @@ race-sweep:
 	    --period $$(python3 -c 'print($(CLK_PERIOD) / 1000)') --test table_race --seeds 40
 
 # The 1.0 GHz grade's synthesized netlist against release 1.3's: the same
-# registers under the same names, and the logic between them proved equal.
-# EQUIV_REFERENCE is release 1.3's netlist, synthesized from commit 7e1ac08
-# (make release-netlist). The self-test compares the netlist with a copy
-# in which one AND2x2 is an OR2x2, and must fail.
+# registers under the same names, and the logic between them proved equal
+# in every cycle in which the synchronized enable request is high
+# (EQUIV_HOLD; doc/plan.rst, section 13.7). EQUIV_REFERENCE is release
+# 1.3's netlist, synthesized from commit 7e1ac08 (make release-netlist).
+# The self-test compares the netlist with a copy in which one AND2x2 is an
+# OR2x2, and must fail.
 RELEASE_COMMIT  ?= 7e1ac08
 RELEASE_DIR     := $(BUILD)/release_1_3
 EQUIV_REFERENCE ?= $(RELEASE_DIR)/synth/diffa_cae.v
+EQUIV_HOLD      ?= u_crossing.u_request_sync.stage2_reg=1
+export EQUIV_HOLD
 
 release-netlist:
 	rm -rf $(RELEASE_DIR)/src && mkdir -p $(RELEASE_DIR)
@@ -399,7 +403,7 @@ release-netlist:
 
 netlist-equiv:
 	EQUIV_GOLD=$(EQUIV_REFERENCE) EQUIV_GATE=$(NETLIST) EQUIV_LIB=$(SYNTH_DIR)/lib \
-	    yosys -c flow/netlist_equiv.tcl 2>&1 | tee $(SYNTH_DIR)/netlist_equiv.log | grep -E 'registers|Networks|EQUIVALENT|ERROR'
+	    yosys -c flow/netlist_equiv.tcl 2>&1 | tee $(SYNTH_DIR)/netlist_equiv.log | grep -E 'registers|holding|Networks|EQUIVALENT|ERROR'
 
 netlist-equiv-selftest:
 	@mkdir -p $(BUILD)/equiv_case

@@ -227,10 +227,11 @@ S4   The grade's power bounds were not    medium   Logic power at most 13.5 mW a
      goal would apply unchanged.                   signoff/diffa_cae_1100.toml.
 S5   One RTL would put the added          medium   The stages sit behind the grade    make netlist-equiv
      registers into the 1.0 GHz grade,             package of each design list; the   (1.0 GHz against
-     and func.sdc wrote 1000 ps                    1.0 GHz netlist is proved equal    release 1.3), both
-     literally in five bounds, which               to release 1.3's; every            grades' sign-off, make
-     the limits would not catch at                 one-period bound takes             timing-reports on
-     909 ps.                                       $clk_period (plan 13.1).           both grades
+     and func.sdc wrote 1000 ps                    1.0 GHz netlist has release 1.3's  release 1.3), both
+     literally in five bounds, which               registers and is proved equal to   grades' sign-off, make
+     the limits would not catch at                 it with the enable request high;   timing-reports on
+     909 ps.                                       every one-period bound takes       both grades
+                                                   $clk_period (plan 13.1, 13.7).
 ==== ==================================== ======== ================================== ======================
 
 2 Checked and found sound

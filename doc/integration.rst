@@ -50,8 +50,9 @@ hclk    400 MHz   asynchronous to   AHB-Lite slave, registers and ``irq``
                   clk
 ======= ========= ================= =========================================
 
-The clocks need no phase relation in functional mode. Every crossing between
-them is synchronized inside the block. In scan shift both are driven from
+``hclk`` may run at 100 to 400 MHz; ``clk`` runs at its grade's frequency
+(section 11). The clocks need no phase relation in functional mode. Every
+crossing between them is synchronized inside the block. In scan shift both are driven from
 the tester at 100 MHz in phase (section 7). Both clocks must keep running
 while their resets are asserted.
 
@@ -131,14 +132,14 @@ are given in the following table.
 ========= ================================ ==================================
 Reset     During the reset                 After the release
 ========= ================================ ==================================
-rst_n     ``s_axis_tready`` and            ``s_axis_tready`` rises within four
-          ``m_axis_tvalid`` are 0. The     ``clk`` cycles if ``CTRL.ENABLE``
-          frame in progress is lost.       is 1. Beats are discarded until a
-                                           TUSER beat, which starts a frame.
+rst_n     ``s_axis_tready`` and            ``s_axis_tready`` rises as the
+          ``m_axis_tvalid`` are 0. The     interface specification, section 9,
+          frame in progress is lost.       states. Beats are discarded until
+                                           a TUSER beat, which starts a frame.
 hresetn   ``ahb_hreadyout`` is 1,          The transfer in the first address
-          ``ahb_hresp`` and ``irq`` are    phase is decoded. Writes to the
-          0, and transfers are ignored.    configuration are answered with
-          The core finishes its frame.     ERROR for two ``hclk`` cycles.
+          ``ahb_hresp`` and ``irq`` are    phase is decoded, with the
+          0, and transfers are ignored.    exceptions of the interface
+          The core finishes its frame.     specification, section 5.2.
 ========= ================================ ==================================
 
 No order between the two resets is required at power-up. ``CTRL.PASS``,
@@ -206,8 +207,9 @@ is the tight one, because its distributor sits across the die. The block
 keeps 420 ps of each ``clk`` cycle for it, and every input stream pin goes
 straight to a flip-flop or, for ``s_axis_tvalid``, to the step decision
 described in the Diffa-CAE plan, section Pipeline. The outputs
-``s_axis_tready``, ``m_axis_*``, ``ahb_hreadyout``, ``ahb_hrdata``,
-``ahb_hresp`` and ``irq`` come from flip-flops.
+``s_axis_tready``, ``m_axis_*``, ``ahb_hreadyout``, ``ahb_hresp`` and ``irq``
+come from flip-flops. ``ahb_hrdata`` is selected among registers by the
+registered address phase.
 
 5 Routing over the block
 ========================
@@ -724,9 +726,11 @@ Input stream latency     beat to head in one cycle  one more cycle: ungated
                                                     input register, then a
                                                     three-entry buffer
 ``s_axis_tready``        falls when the skid fills  reserves an entry for the
-                                                    registered beat, falls a
-                                                    cycle before a frame's
-                                                    last beat
+                                                    registered beat; 0 for one
+                                                    cycle after a cycle in
+                                                    which only the frame's
+                                                    last beat was left and
+                                                    none was offered
 Macro power for IR       10, 6, 3 mW a macro        11.0, 6.6, 3.3 mW
 Power at SS, workload    77.2 mW                    85.3 mW
 Logic, clock power       10.517, 2.257 mW           12.083, 2.626 mW
@@ -745,11 +749,4 @@ spare cells and revision ties, the register map and the ``ID`` register
 (release 0x12). The 1.1 GHz grade's output follows its input one cycle
 later than the 1.0 GHz grade's; the function is the same. An SoC that
 knows which grade it carries needs no register to tell them apart.
-
-In the 1.1 GHz grade a TUSER beat that the pins accept in the cycle in
-which ENABLE's synchronized request falls still starts its frame, and the
-acknowledge stays high until it has. In the 1.0 GHz grade (and release
-1.3) such a beat is dropped, and ``s_axis_tready`` falls inside what the
-source takes for a frame; a source should not offer a frame start while
-it clears ENABLE.
 

@@ -238,9 +238,9 @@ Offset  Name         Access Reset    Fields
 ``STATUS.ACTIVE`` is the core's acknowledge as seen in the fabric domain: 1
 while the core is enabled or still in a frame. ``STATUS.IDLE`` is 1 when
 ``ENABLE``, the enable request and the fabric's copy of the acknowledge are
-all 0. That copy resets to busy and is sampled again over the first two
-``hclk`` cycles after a fabric reset. ``ACTIVE`` and ``IDLE`` both read as 0
-in those two cycles, and configuration writes are answered with ERROR.
+all 0. That copy resets to busy and is sampled again after a fabric reset.
+Configuration writes in the first two address phases after a fabric reset
+are answered with ERROR, and ``STATUS`` reads 0 in the first.
 
 ``INT_STATUS`` bits are set by the frame-done report described in section
 7.3 and cleared by writing 1. ``irq`` is 1 while any bit of ``INT_STATUS`` AND
@@ -282,13 +282,16 @@ into its working copy, so every frame runs with one configuration.
 Within a frame, the engine accepts one beat per cycle while the source offers
 one and the output has room, so rows and stripes follow back to back with no
 idle cycle. ``s_axis_tready`` comes from a flip-flop and the input has a
-two-entry skid buffer.
+two-entry skid buffer. In the 1.1 GHz grade, ``s_axis_tready`` is 0 for one
+cycle after a cycle in which only the frame's last beat was left and none
+was offered.
 
 After the last beat of a frame, ``s_axis_tready`` is 0 while the engine
-drains the pipeline with bubble steps. In pass 1 this includes the reversed
-last row (256 steps plus the pipeline depth). In pass 2 it is the pipeline
-depth. The frame is done when its last output beat has entered the output
-FIFO. Only then can the next TUSER beat be accepted.
+drains the pipeline with bubble steps, in pass 1 including the reversed last
+row. The frame is done when its last output beat has entered the output
+FIFO. Only then can the next TUSER beat be accepted. With ``m_axis_tready``
+at 1, a waiting TUSER beat is accepted 272 cycles after a pass-1 frame's
+last beat and 11 after a pass-2 frame's (273 and 12 in the 1.1 GHz grade).
 
 The output FIFO holds four beats. ``m_axis_tvalid`` and ``m_axis_tdata`` come
 from flip-flops. Back-pressure on ``m_axis_tready`` stops the whole pipeline
@@ -301,10 +304,9 @@ the first to the last beat of a frame.
 
 Writing ``ENABLE`` = 0 stops the engine at the next frame boundary. The frame
 in progress completes, with its drain and its report. The core then lowers
-its acknowledge, and ``STATUS.IDLE`` rises about four ``hclk`` cycles later.
-A frame whose TUSER beat enters the pipeline before the core sees the request
-fall also completes. A beat that waits in the skid buffer when the core sees
-the request low between frames is discarded.
+its acknowledge, and ``STATUS.IDLE`` rises within two ``hclk`` cycles.
+Every TUSER beat that the pins accept between frames starts a frame, also in
+the cycle in which the core sees the request fall, and that frame completes.
 
 6.4 Stream errors
 -----------------
@@ -332,7 +334,8 @@ rises. ``rst_n`` must be held low for at least three ``clk`` cycles. A core
 reset alone:
 
 * empties the pipeline and the output FIFO. The frame in progress is lost and
-  is never reported.
+  is never reported. A frame that is done when the reset takes effect may or
+  may not be reported.
 * holds ``m_axis_tvalid`` and ``s_axis_tready`` at 0 during the reset.
 * clears the core's acknowledge and its view of the request. After the reset,
   ``s_axis_tready`` stays 0 until the core has sampled the request high again.
@@ -359,8 +362,8 @@ and ``irq`` are 0, and transfers are ignored. A fabric reset alone:
   configuration copied at its TUSER beat, and the core then goes idle because
   the request is low.
 
-A frame that completes while ``hresetn`` is low, or within 12 ``hclk``
-cycles before its fall, is reported after the reset ends.
+A frame whose report has not reached ``INT_STATUS`` when ``hresetn`` falls is
+reported after the reset ends.
 
 7.3 Frame report
 ----------------
@@ -400,17 +403,18 @@ Write 1 to clear INT_STATUS in the cycle      the report wins, the bit stays set
   that a frame report sets the same bit
 Two AHB transfers back to back                each is decoded in its own address phase. A
                                               CTRL write in its data phase counts with its
-                                              new value for the next transfer's idleness
+                                              new value for the next transfer's idleness.
+                                              A read returns the value left by the transfer
+                                              before it
 ============================================= ================================================
 
 9 First cycles after reset
 ==========================
 
-After ``hresetn`` rises, the transfer in the first address phase is decoded.
-A write there takes effect, a read returns the register's value, and
-configuration writes are answered with ERROR until ``STATUS.IDLE`` rises two
-cycles later.
+After ``hresetn`` rises, the transfer in the first address phase is decoded
+as usual, but for the configuration writes and the ``STATUS`` read of section
+5.2.
 
-After the core leaves reset, ``s_axis_tready`` rises within four ``clk``
-cycles if ``ENABLE`` is 1, and a TUSER beat offered from the first cycle on
-is accepted and starts a frame.
+If ``ENABLE`` is 1, ``s_axis_tready`` rises within four ``clk`` cycles of the
+first ``clk`` edge that updates the core (section 7.1), and a TUSER beat
+offered from the first cycle on is accepted and starts a frame.

@@ -1503,10 +1503,12 @@ the grade's configuration and ``make GRADE=1100``) or 1000 when unset. The
 With ``CLOCK_MHZ`` at 1000 every added stage is absent. Synthesis of the
 1.0 GHz grade then gives a netlist with the same 6,670 registers, clock
 gates and macros as release 1.3's, under the same names and cells, whose
-logic ABC proves equal to release 1.3's (``make netlist-equiv``, section
-13.7). The text of the netlist differs, because Yosys numbers cells after
-their source lines, and any change of the RTL files shifts the numbers and
-so the order in which abc maps the logic.
+logic ABC proves equal to release 1.3's in every cycle in which the
+synchronized enable request is high (``make netlist-equiv``, section 13.7).
+With the request low, a TUSER beat that the pins accept starts its frame,
+which release 1.3 dropped (section 13.4). The text of the netlist differs,
+because Yosys numbers cells after their source lines, and any change of the
+RTL files shifts the numbers and so the order in which abc maps the logic.
 
 13.2 Paths at 909 ps on release 1.3
 -----------------------------------
@@ -1522,20 +1524,20 @@ cells, 9,902 have an output on a failing path. 59% of run 21's cells are
 RVT after the threshold stage (section 7.6), so these counts are an upper
 bound for a build that keeps LVT.
 
-========================================== ========= ========= ===== =====
+========================================== ========= ========== ===== =====
 Class                                      Endpoints Worst (ps) Cells Flops
-========================================== ========= ========= ===== =====
-Horizontal loops (``u_left``, ``u_right``)       157     -70.9 4,610    65
-Vertical bank V2 (``u_vertical``)                126     -69.9 3,326    68
-Booth-select copies and their buffers              0        --     2   250
-Input stream to step copies, gate enables        217     -75.4   721   204
-Winner X1, X2                                     36     -65.6   254    48
-Output FIFO and ``m_axis``                       159     -68.7   329   153
-Macro paths                                        0        --     0     0
-AHB side (``hclk``)                                0        --     0     0
-Other core paths                                  10     -64.3   447    69
-Total                                            705     -75.4 9,689   857
-========================================== ========= ========= ===== =====
+========================================== ========= ========== ===== =====
+Horizontal loops (``u_left``, ``u_right``)       157     -70.9  4,610    65
+Vertical bank V2 (``u_vertical``)                126     -69.9  3,326    68
+Booth-select copies and their buffers              0        --      2   250
+Input stream to step copies, gate enables        217     -75.4    721   204
+Winner X1, X2                                     36     -65.6    254    48
+Output FIFO and ``m_axis``                       159     -68.7    329   153
+Macro paths                                        0        --      0     0
+AHB side (``hclk``)                                0        --      0     0
+Other core paths                                  10     -64.3    447    69
+Total                                            705     -75.4  9,689   857
+========================================== ========= ========== ===== =====
 
 All 157 horizontal endpoints and 94 of the 126 vertical ones fail on paths
 that start at a Booth-select copy, whose select logic and partial products
@@ -1611,24 +1613,23 @@ traffic keeps one entry and the ready high, so throughput stays one beat a
 cycle (1000 pixels per kcycle in ``+test=workload``).
 
 The sequencer's step decision, frame start, gate enables and beat count
-take the registered beat. A registered TUSER beat starts a frame whenever
-the pins accepted it in ``FRAME_WAIT``, since the ready that let it in was
-opened by the request of the cycle before. A TUSER beat accepted in
-``FRAME_WAIT`` keeps the pins open for the next cycle even if the request
-has just fallen (``tuser_taken``): this AND of ``s_axis_tvalid``,
-``s_axis_tready`` and ``s_axis_tuser`` into the ready flip-flop is the only
-logic between the stream inputs and a register other than the input
-register. The acknowledge to the fabric is held while the ready is high or
-a beat waits in the register (``busy``), so that no configuration write is
-accepted between a TUSER beat's acceptance and the copy at its frame start.
+take the registered beat. A TUSER beat accepted in ``FRAME_WAIT`` keeps the
+pins open for the next cycle even if the request has just fallen
+(``tuser_taken``): this AND of ``s_axis_tvalid``, ``s_axis_tready`` and
+``s_axis_tuser`` into the ready flip-flop is the only logic between the
+stream inputs and a register other than the input register. The
+acknowledge to the fabric is held while the ready is high or a beat waits
+in the register (``busy``), so that no configuration write is accepted
+between a TUSER beat's acceptance and the copy at its frame start.
 
-In release 1.3 a TUSER beat accepted in the cycle in which the
-synchronized request falls is dropped, and ``s_axis_tready`` falls inside
-what the source takes for a frame. The locked bench's table race shows it
-on seeds 21, 27 and 29 at 1.0 ns (``make race-sweep``), none of which is in
-the 1.0 GHz grade's run list. It stays in the 1.0 GHz grade, whose netlist
-must equal release 1.3's, and is listed in the integration notes. The 1.1
-GHz grade has no such failure in 40 seeds.
+*Frame start, both grades.* A TUSER beat starts a frame whenever the pins
+accepted it in ``FRAME_WAIT``, also in the cycle in which the synchronized
+request falls: in ``FRAME_WAIT`` the ready is opened only by the request of
+the cycle before, when the acknowledge is already high. The 1.0 GHz grade
+starts the frame in the cycle of the acceptance and counts that cycle as
+busy, so that the acknowledge stays high into the frame. The locked bench's
+table race runs with the request falling around the TUSER beat, and ``make
+race-sweep`` runs it over 40 seeds at the grade's period.
 
 *Vertical bank V2 (finding S3).* Not split. The grade's placed report
 (run 25, runs/23_grade_1100.rst, section 3) has no failing endpoint, and
@@ -1676,24 +1677,21 @@ refuse a list with one pin moved by one track.
 
 Both grades run the locked bench, coverage and mutants (``make function``
 and ``make function GRADE=1100``), the four-state check and the gate-level
-runs of the sign-off. In the 1.1 GHz grade Verilator stops ``table_race``
-seed 4 before any check ("Missed a time slot"), so bench, coverage, mutants
-and two gate-level runs stay open with ``tool:`` rows in
-``signoff/pending``. The stop follows a negative wait in the locked bench's
-``offer_tuser_at``: in a printing copy of the bench, all 14 of 40 seeds at
-0.909 ns that asked for one stopped, and no other (runs/26_release_1_4.rst,
-section 7). ``make function-standin`` runs the same checks on a
-copy of the design list without that run, and ``make race-sweep`` runs the
-table race over 40 seeds and fails on any design failure; it fails on
-release 1.3's RTL (section 13.4).
+runs of the sign-off. The 1.0 GHz grade's run list holds ``table_race``
+seed 7, the 1.1 GHz grade's seed 4. ``make race-sweep`` runs the table race
+over seeds 1 to 40 at the grade's period and fails unless every seed
+passes.
 
 ``make netlist-equiv`` compares the 1.0 GHz grade's synthesis with release
 1.3's (``make release-netlist`` synthesizes commit 7e1ac08): the same
 registers, clock gates and macros under the same names and cells, then ABC
 (``cec``) on combinational views in which each of them is cut into inputs
-and outputs named after the instance. It proved the two equal in 3.4 s.
-``make netlist-equiv-selftest`` requires it to refuse a copy with one AND2
-turned into an OR2.
+and outputs named after the instance. The second stage of the enable
+request's synchronizer (``u_crossing.u_request_sync.stage2_reg``) is held
+at 1 in both views (``EQUIV_HOLD``), so the proof covers every cycle in
+which the core sees the request high; the frame start of section 13.4
+differs only with the request low. ``make netlist-equiv-selftest``
+requires it to refuse a copy with one AND2 turned into an OR2.
 
 13.8 Results
 ------------

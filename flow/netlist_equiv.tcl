@@ -6,6 +6,9 @@
 #   EQUIV_GOLD  reference netlist (release 1.3's synthesis)
 #   EQUIV_GATE  netlist to compare (the 1.0 GHz grade's synthesis)
 #   EQUIV_LIB   folder of the unpacked SS Liberty views (synthesis's lib)
+#   EQUIV_HOLD  optional list of INSTANCE=VALUE: flip-flops whose state is
+#               held at VALUE (0 or 1) in both netlists, so that the proof
+#               covers only the cycles in which they hold it
 #
 # The cells take their functions from the Liberty views. Flip-flops,
 # clock gates and SRAM macros are matched by instance name, so both
@@ -92,6 +95,36 @@ yosys rename diffa_cae gate
 hierarchy -check
 
 flatten gold gate
+
+# ============================================================================
+# Held flip-flops
+# ============================================================================
+
+# Each held flip-flop leaves both netlists, and its QN net is driven by the
+# inverse of the held state. Its D input is then no output of the views.
+set hold_list [expr {[info exists ::env(EQUIV_HOLD)] ? $::env(EQUIV_HOLD) : ""}]
+set held_file [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] equiv_held_[pid].txt]
+foreach entry $hold_list {
+    if {![regexp {^([^=]+)=([01])$} $entry -> instance value]} {
+        error "EQUIV_HOLD entry $entry is not INSTANCE=0 or INSTANCE=1"
+    }
+    foreach side {gold gate} {
+        tee -q -o $held_file select -list $side/c:$instance %x:+\[QN\] $side/w:* %i
+        set stream [open $held_file]
+        set nets [split [string trim [read $stream]] \n]
+        close $stream
+        if {[llength $nets] != 1 || [lindex $nets 0] eq ""} {
+            error "$instance in $side: [llength $nets] nets on QN, not one"
+        }
+        set net [string range [lindex $nets 0] [string length "$side/"] end]
+        delete $side/c:$instance
+        yosys cd $side
+        connect -set $net [expr {$value ? "1'b0" : "1'b1"}]
+        yosys cd
+        puts "holding $instance at $value in $side (QN net $net)"
+    }
+}
+file delete -force $held_file
 
 # ============================================================================
 # Combinational views
