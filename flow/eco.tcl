@@ -54,8 +54,12 @@ report_slack before
 
 # This extraction read setup 2 to 7 ps worse than the sign-off in runs 06
 # and 07, and FF hold up to 1.4 ps better, so only hold carries a margin
+# in the repair. The path twins aim at +5 ps of setup, since run 29 came
+# out of the reroute below 0.6 ps short here and 0.02 ps over at the
+# sign-off, and a build on another host once read setup 2 ps apart.
 set setup_margin 0
 set hold_margin  3
+set twin_target  5.0
 
 proc unlock_cells {block} {
     foreach inst [$block getInsts] {
@@ -81,17 +85,17 @@ foreach inst [$block getInsts] {
 gate_twins 10
 report_slack swapped
 
-# Cells on the worst path to each endpoint still short of setup at ss take
-# their next faster twin (RVT to LVT, LVT to SLVT), which has the same
+# Cells on the worst path to each endpoint still short of the setup target
+# at ss take their next faster twin (RVT to LVT, LVT to SLVT), which has the same
 # footprint and pins, so that no wire changes. repair_timing -setup stops
 # with a segmentation fault on routed databases (runs 11 and 23), so it
 # runs only on what the twins leave. Clock cells, flip-flops and spares are
 # left alone. A round whose swaps break hold at ss or ff is undone.
-proc path_twins {rounds} {
+proc path_twins {rounds target} {
     set swapped 0
     for {set round 1} {$round <= $rounds} {incr round} {
         set ends [find_timing_paths -path_delay max -corner ss -group_path_count 1000 \
-                      -endpoint_path_count 1 -slack_max 0]
+                      -endpoint_path_count 1 -slack_max $target]
         if {[llength $ends] == 0} {
             break
         }
@@ -141,7 +145,7 @@ proc path_twins {rounds} {
     }
     return $swapped
 }
-path_twins 10
+path_twins 10 $twin_target
 report_slack twins
 
 # repair_timing -setup only where the twins left an endpoint short
@@ -157,6 +161,79 @@ if {$setup_short} {
 }
 repair_timing -hold -hold_margin $hold_margin \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+
+# ============================================================================
+# Scan enable slew
+# ============================================================================
+
+# A clock gate clone takes the scan enable net of its original gate
+# (cts.tcl), and the repairs before routing judge that net on estimated
+# wires. In run 30 one BUFx24 drove 64 loads, 14 clones among them up to
+# 90 um away, and their SE pins read up to 0.544 ns of slew at SS on the
+# sign-off extraction, over the Liberty limit of 0.32 ns. Here every load
+# of the scan enable tree over 80% of that limit on this extraction goes
+# behind a new buffer, one for each group of such loads within 40 um,
+# placed at the group's centroid.
+set slew_limit  320.0
+set slew_group  40.0
+
+# The nets from scan_en through its buffers
+proc scan_enable_nets {} {
+    set nets  {}
+    set queue [list [get_nets scan_en]]
+    while {[llength $queue] > 0} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend nets $net
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+                lappend queue [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            }
+        }
+    }
+    return $nets
+}
+
+set slew_index 0
+foreach net [scan_enable_nets] {
+    set slow {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {[get_property $pin slew_max] > 0.8 * $slew_limit} {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            lassign [$inst getLocation] x y
+            lappend slow [list $pin [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        }
+    }
+    set slow [lsort -real -index 2 [lsort -real -index 1 $slow]]
+    while {[llength $slow] > 0} {
+        lassign [lindex $slow 0] - x0 y0
+        set group {}
+        set rest  {}
+        foreach load $slow {
+            lassign $load - x y
+            if {abs($x - $x0) <= $slew_group && abs($y - $y0) <= $slew_group} {
+                lappend group $load
+            } else {
+                lappend rest $load
+            }
+        }
+        set slow $rest
+        set pins {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $group {
+            lappend pins [lindex $load 0]
+            set sum_x [expr {$sum_x + [lindex $load 1]}]
+            set sum_y [expr {$sum_y + [lindex $load 2]}]
+        }
+        set location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins -location $location \
+            -buffer_name scan_slew_$slew_index -net_name scan_slew_net_$slew_index
+        puts "Scan enable slew  [get_full_name $net]: [llength $pins] loads behind scan_slew_$slew_index at $location"
+        incr slew_index
+    }
+}
 
 # Only new and resized cells may move in legalization
 set changed {}
@@ -260,4 +337,30 @@ foreach corner {ss ff} {
     read_spef -corner $corner $pnr_dir/eco_final.spef
 }
 report_slack after
+
+# The reroute moves setup by a few ps. Paths short of the target on this
+# extraction take faster twins once more, and the swaps are made on a fresh
+# copy of the database just written, so that its wires stay as routed.
+set routed {}
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [[$inst getMaster] getName]
+}
+if {[path_twins 10 $twin_target] > 0} {
+    set fresh [odb::dbDatabase_create]
+    odb::read_db $fresh $pnr_dir/eco.odb
+    set fresh_block [[$fresh getChip] getBlock]
+    set swaps 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ne [dict get $routed [$inst getName]]} {
+            if {![[$fresh_block findInst [$inst getName]] swapMaster [$fresh findMaster $master]]} {
+                error "[$inst getName] did not take $master"
+            }
+            incr swaps
+        }
+    }
+    write_stage eco $fresh
+    puts "ECO cells         $swaps threshold swaps after the reroute, routing kept"
+    report_slack rerouted
+}
 report_design_area
