@@ -89,8 +89,11 @@ report_slack swapped
 # at ss take their next faster twin (RVT to LVT, LVT to SLVT), which has the same
 # footprint and pins, so that no wire changes. repair_timing -setup stops
 # with a segmentation fault on routed databases (runs 11 and 23), so it
-# runs only on what the twins leave. Clock cells, flip-flops and spares are
-# left alone. A round whose swaps break hold at ss or ff is undone.
+# runs only on what the twins leave. The path's capture flip-flop takes its
+# twin too, for its shorter setup time: in run 29 the step copies' paths
+# from s_axis_tvalid were SLVT throughout, and an SLVT copy gained 4.6 ps.
+# Clock cells, launching flip-flops and spares are left alone. A round
+# whose swaps break hold at ss or ff is undone.
 proc path_twins {rounds target} {
     set swapped 0
     for {set round 1} {$round <= $rounds} {incr round} {
@@ -101,6 +104,7 @@ proc path_twins {rounds target} {
         }
         set changes {}
         foreach path_end $ends {
+            set capture [get_full_name [get_property $path_end endpoint]]
             foreach pin [[$path_end path] pins] {
                 if {[get_ports -quiet [get_full_name $pin]] ne ""} {
                     continue
@@ -108,7 +112,9 @@ proc path_twins {rounds target} {
                 set cell [get_cells -of_objects $pin]
                 set name [get_full_name $cell]
                 set ref  [get_property $cell ref_name]
-                if {[dict exists $changes $name] || [regexp {^(DFF|SDF|ICG|DLL|DHL|TIE)} $ref]
+                set flop [regexp {^(DFF|SDF)} $ref]
+                if {[dict exists $changes $name] || [regexp {^(ICG|DLL|DHL|TIE)} $ref]
+                        || ($flop && [get_full_name $pin] ne $capture)
                         || [string match clock_* $name] || [string match spare_* $name]} {
                     continue
                 }
@@ -171,9 +177,9 @@ repair_timing -hold -hold_margin $hold_margin \
 # wires. In run 30 one BUFx24 drove 64 loads, 14 clones among them up to
 # 90 um away, and their SE pins read up to 0.544 ns of slew at SS on the
 # sign-off extraction, over the Liberty limit of 0.32 ns. Here every load
-# of the scan enable tree over 80% of that limit on this extraction goes
-# behind a new buffer, one for each group of such loads within 40 um,
-# placed at the group's centroid.
+# of the scan enable tree over that limit on this extraction goes behind a
+# new buffer, one for each group of such loads within 40 um, placed at the
+# group's centroid.
 set slew_limit  320.0
 set slew_group  40.0
 
@@ -199,7 +205,7 @@ set slew_index 0
 foreach net [scan_enable_nets] {
     set slow {}
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        if {[get_property $pin slew_max] > 0.8 * $slew_limit} {
+        if {[get_property $pin slew_max] > $slew_limit} {
             set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
             lassign [$inst getLocation] x y
             lappend slow [list $pin [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
