@@ -78,14 +78,14 @@ hclk    0.205   0.153   0.123            847                          6.8
 
 SS is 0.63 V at 100 C, TT 0.70 V at 25 C and FF 0.77 V at 0 C.
 Release 1.4 builds ``hclk``'s top tree with two levels instead of three
-(flow/cts.tcl), and its insertion moves by up to 13 ps. Release 1.4's
+(flow/cts.tcl), and its insertion moves by up to 18 ps. Release 1.4's
 figures (ns at SS, TT, FF) are given in the following table.
 
 ============================ ===================== =====================
 Grade (run)                  ``clk``               ``hclk``
 ============================ ===================== =====================
-1.0 GHz (run 26)             0.256, 0.192, 0.156   0.192, 0.143, 0.116
-1.1 GHz (run 27)             0.256, 0.193, 0.157   0.190, 0.143, 0.116
+1.0 GHz (run 29)             0.249, 0.189, 0.155   0.187, 0.140, 0.113
+1.1 GHz (run 30)             0.254, 0.192, 0.156   0.190, 0.142, 0.115
 ============================ ===================== =====================
 
 The largest deviation for ``clk`` is 8.1 ps at TT and 6.5 ps at FF. The
@@ -714,8 +714,8 @@ other wire, cell and pin of the release as it was.
 
 Release 1.4 delivers the block in two grades of one footprint: the 1.0 GHz
 grade (level ``diffa_cae``, as release 1.3) and the 1.1 GHz grade (level
-``diffa_cae_1100``, ``make signoff GRADE=1100``). Figures are from runs 26
-and 27 (commit ff6dd28, runs/26_release_1_4.rst).
+``diffa_cae_1100``, ``make signoff GRADE=1100``). Figures are from runs 29
+and 30 (commit 4211473, runs/29_frame_start.rst).
 
 ======================== ========================== ==========================
 Item                     1.0 GHz grade              1.1 GHz grade
@@ -732,10 +732,10 @@ Input stream latency     beat to head in one cycle  one more cycle: ungated
                                                     last beat was left and
                                                     none was offered
 Macro power for IR       10, 6, 3 mW a macro        11.0, 6.6, 3.3 mW
-Power at SS, workload    77.2 mW                    85.3 mW
-Logic, clock power       10.517, 2.257 mW           12.083, 2.626 mW
-Mean ``clk`` insertion   255.9 ps (SS)              256.2 ps (SS)
-Hold at FF               +9.9 ps                    +8.9 ps
+Power at SS, workload    77.2 mW                    85.2 mW
+Logic, clock power       10.548, 2.288 mW           11.981, 2.534 mW
+Mean ``clk`` insertion   249.4 ps (SS)              253.5 ps (SS)
+Hold at FF               +5.5 ps                    +10.9 ps
 Timing views             diffa_cae_ss/ff.lib,       the same names, from
                          diffa_cae_func.sdc         build/grade_1100/views,
                                                     timed at 909 ps

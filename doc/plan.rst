@@ -1696,29 +1696,29 @@ requires it to refuse a copy with one AND2 turned into an OR2.
 13.8 Results
 ------------
 
-Runs 26 (1.0 GHz) and 27 (1.1 GHz) were built side by side from ff6dd28
-(runs/26_release_1_4.rst). The grade meets setup at 909 ps (+4.5 ps at SS),
-hold (+8.9 ps at FF), logic power (12.083 mW), clock power (2.626 mW), IR
-(0.90%), the clock tree targets, the footprint and the SLVT cap (4.9%,
-2,316 cells). The runs before, 24 and 25 from f807f10, are in
-runs/23_grade_1100.rst; run 25 missed the clock power goal (section 13.5).
+Runs 29 (1.0 GHz) and 30 (1.1 GHz) were built side by side to the final
+databases of 4211473 (runs/29_frame_start.rst). The grade meets setup at
+909 ps (+6.5 ps at SS), hold (+10.9 ps at FF), logic power (11.981 mW),
+clock power (2.534 mW), IR (0.90%), the clock tree targets, the footprint
+and the SLVT cap (4.1%, 1,945 cells). The runs before, 26 and 27 from
+ff6dd28, are in runs/26_release_1_4.rst.
 
-SLVT cells of run 27 by class (``make class-report GRADE=1100
+SLVT cells of run 30 by class (``make class-report GRADE=1100
 CLASS_SLVT=1`` on the final database with the sign-off extraction), against
 the budget of section 13.3:
 
 ================================ ======= ======
 Class                            SLVT    Budget
 ================================ ======= ======
-Horizontal lanes                   1,141  4,700
-Vertical bank V2                     735  3,400
+Horizontal lanes                   1,058  4,700
+Vertical bank V2                     624  3,400
 Booth-select copies and buffers        0    300
 Input stream                           3    200
-Winner                               129    300
-Output FIFO and ``m_axis``           169    400
-Other paths                          120    500
-Clock gates, clones, tree cells       19    300
-Total logic cells                  2,316 10,100
+Winner                               127    300
+Output FIFO and ``m_axis``            21    400
+Other paths                          105    500
+Clock gates, clones, tree cells        7    300
+Total logic cells                  1,945 10,100
 ================================ ======= ======
 
 The class report leaves filler, decap and tap cells out, as the SLVT cap

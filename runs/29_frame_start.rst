@@ -15,14 +15,17 @@ Run          What was run
 29           The 1.0 GHz grade from a clean checkout of ead4223 (emptied
              build folder, 8 threads): ``make signoff`` through every
              stage, then the same command on the same build folder at
-             5cf40eb, which changes one flow input, ``flow/eco.tcl``, so
-             the ECO stage and the stages after it ran again.
+             5cf40eb and at 4211473, each of which changes one flow input,
+             ``flow/eco.tcl``, so the ECO stage and the stages after it
+             ran again. ``--record`` and ``--release`` on the final
+             database (section 7).
 30           The 1.1 GHz grade, side by side with run 29, the same way:
-             ``make signoff GRADE=1100`` at ead4223, then at 5cf40eb.
+             ``make signoff GRADE=1100`` at ead4223, 5cf40eb and 4211473,
+             then ``--record`` and ``--release``.
 ============ ============================================================
 
-Every stage before the ECO stage has the same inputs at ead4223 and
-5cf40eb, so each run's final database is the one a clean build of 5cf40eb
+Every stage before the ECO stage has the same inputs at ead4223, 5cf40eb
+and 4211473, so each run's final database is the one a clean build of 5cf40eb
 gives at 8 threads. Side by side, the first pass took about 60 min from
 synthesis through detailed routing in both runs (tree 16 and 17 min, its
 repair 19 and 20 min, detailed route 13 min).
@@ -146,3 +149,120 @@ Two changes of ``flow/eco.tcl`` (5cf40eb) follow:
 * The path twins aim at +5 ps of setup instead of 0, and run once more on
   the extraction after a reroute; those swaps are made on a fresh copy of
   the rerouted database, so its wires stay as routed.
+
+6 Second pass (5cf40eb)
+=======================
+
+Run 30 passed: the three buffers took the 14 pins below the limit
+(electrical 13 of 13), and the twins and the reroute left setup at +14.3 ps
+on the stage's extraction. Run 29 failed: the scan enable step put a
+buffer before two loads between 80% and 100% of the limit (net3395), so
+the stage routed every net again, and the step copies came out at -7.8 ps
+on the stage's extraction and -5.0 ps at the sign-off (``s_axis_tvalid``
+to ``u_seq.g_step[1]``). The twins could not help: every cell on those
+paths was SLVT already, and flip-flops were left out. Both runs were
+stopped in their sign-off.
+
+On that database an SLVT twin of the capture flop (``SDFHx1_ASAP7_75t_SL``
+for ``_L``) took the copies from -5.0 to -0.4 ps, its setup time being
+18.7 ps against 23.4 ps, with no hold path below +55 ps through them. The
+copies' clock arrives 44 ps before the port budgets' reference, and their
+own launch paths have over 400 ps to spare, so a skewed clock would also
+serve; it was not tried. 4211473 lets the capture flop of a short path
+take its twin, and puts buffers before loads over the limit only.
+
+7 Third pass (4211473) and verdicts
+===================================
+
+Run 29's ECO stage: three step copies took their SLVT twins (setup +5.6 ps
+before the reroute), the hold repair resized one cell, so every net was
+routed again, with 0 markers, in 994 s; the stage's extraction then read
+setup +4.2 ps and hold +5.5 ps at FF. The wire length (262,198.5 um) and
+every hold figure equal the first pass, so the reroute repeated the first
+pass's routes, and the twins added 4.7 ps. Run 30's stage: 12 cells on
+faster twins (setup +5.3 ps), three scan enable buffers for 8, 5 and 1
+loads, the reroute in 985 s with 0 markers, setup +6.5 ps. Neither had an
+endpoint left under +5 ps that a twin could help after the reroute but
+run 29's step copies, which are SLVT throughout.
+
+================================== ==========================================
+Run and command                    Verdict
+================================== ==========================================
+29 ``make signoff`` (4211473)      SIGNOFF PASS, 28 passed (record 19 of 19
+                                   against run 26's row); check-floorplan
+                                   26/26, scan shift 16 chains of 410 to 411,
+                                   four-state, views 9/9, pins equal release
+                                   1.3's, IR at TT, spares, decap, branches,
+                                   power classes, DRC markers pass
+30 ``make signoff GRADE=1100``     SIGNOFF PASS, 28 passed (record 19 of 19
+(4211473)                          against run 27's row); the same project
+                                   checks pass, scan shift 16 chains of 431
+                                   to 432
+================================== ==========================================
+
+8 Figures (SS unless noted)
+===========================
+
+================================ ============ ============ ============
+Figure                           Run 26 (1.0) Run 29 (1.0) Run 30 (1.1)
+================================ ============ ============ ============
+Period                           1000 ps      1000 ps      909 ps
+Setup SS / TT / FF (ps)          +19.2 /      +4.8 /       +6.5 /
+                                 +123.2 /     +100.9 /     +121.2 /
+                                 +180.6       +151.5       +170.2
+Hold SS / TT / FF (ps)           +9.7 /       +23.2 /      +26.8 /
+                                 +10.6 /      +13.2 /      +20.6 /
+                                 +9.9         +5.5         +10.9
+Shift setup (ps)                 +4,733.3     +4,737.7     +4,735.6
+Power, workload (mW)             77.17        77.20        85.17
+Logic power (mW)                 10.517       10.548       11.981
+                                 (<= 11.201)  (<= 11.201)  (<= 13.5)
+Clock power (mW)                 2.257        2.288        2.534
+                                 (<= 2.671)   (<= 2.671)   (<= 2.95)
+IR drop, worst rail              0.82%        0.82%        0.90%
+Mean clk insertion (ps)          255.9        249.4        253.5
+Port registers from mean (ps)    8.6          14.4         11.2
+Clock slew at TT (ps)            49.6         47.4         49.5
+Cells                            45,811       45,880       47,436
+SLVT share                       2.2%         2.2%         4.1%
+Cell area (um2)                  6,709        6,712        6,943
+Wire (um)                        260,301      262,199      267,014
+================================ ============ ============ ============
+
+Run 27 (the grade before) read setup +4.5 ps, hold +8.9 ps at FF, logic
+power 12.083 mW and clock power 2.626 mW (runs/26_release_1_4.rst).
+
+9 Worst paths
+=============
+
+Run 29, setup at SS (``make worst-paths``):
+
+::
+
+    u_seq.g_step[1].copy_reg/D (SDFHx1_ASAP7_75t_SL) 1178.4 1173.7    4.8 (MET)
+    u_seq.g_step[0].copy_reg/D (SDFHx1_ASAP7_75t_SL) 1178.4 1173.7    4.8 (MET)
+    u_seq.g_step[2].copy_reg/D (SDFHx1_ASAP7_75t_SL) 1179.5 1173.4    6.2 (MET)
+    u_seq.g_step[3].copy_reg/D (SDFHx1_ASAP7_75t_L) 1181.6 1174.4    7.2 (MET)
+    u_datapath.u_vertical.g_lane[11].u_lane.state[14]_reg/D (SDFHx1_ASAP7_75t_L) 1187.9 1179.3    8.6 (MET)
+
+Run 29, hold at FF:
+
+::
+
+    u_datapath.u_right.copy_one[1]_reg/SI (SDFHx1_ASAP7_75t_L)  175.1  180.5    5.5 (MET)
+    u_datapath.u_reverse.u_rev_side0.held_data[10]_reg/SI (SDFHx1_ASAP7_75t_L)  174.5  183.8    9.3 (MET)
+    u_datapath.u_col_state.state_prev[198]_reg/SI (SDFHx1_ASAP7_75t_L)  170.7  183.5   12.8 (MET)
+
+Run 30, setup at SS (``make worst-paths GRADE=1100``):
+
+::
+
+    u_datapath.u_winner.held_cost[0]_reg/D (SDFHx1_ASAP7_75t_SL) 1109.1 1102.6    6.5 (MET)
+    u_datapath.u_winner.held_cost[2]_reg/D (SDFHx1_ASAP7_75t_SL) 1102.5 1092.3   10.2 (MET)
+    u_datapath.u_winner.held_cost[3]_reg/D (SDFHx1_ASAP7_75t_SL) 1102.3 1091.2   11.1 (MET)
+
+Run 29's step copies are the input-stream class of the plan, section 13.3:
+``s_axis_tvalid`` through ten SLVT cells of the step decision, with the
+copies' clock 44 ps before the reference of the 550 ps input budget. Run
+26 had the same class at +19.2 ps (``u_seq.step_reg``) on another mapping
+of the same logic.

@@ -49,6 +49,11 @@ Run Stage reached              Commit         WNS (ps) TNS (ps)   Hold     Overf
     1.4, tool stop open
 28  metal-only ECO rehearsal   996e54d (t)    +4.5     0          +8.9     --       0     6,936       26_release_1_4.rst
     on the 1.1 GHz grade
+29  1.0 GHz grade of release   ead4223,       +4.8     0          +5.5     0        0     6,712       29_frame_start.rst
+    1.4, frame start mended,   4211473 (u)
+    signed off
+30  1.1 GHz grade of release   ead4223,       +6.5     0          +10.9    0        0     6,943       29_frame_start.rst
+    1.4, signed off            4211473 (u)
 === ========================== ============== ======== ========== ======== ======== ===== =========== =========================
 
 Notes: (a) the scripts before the legalization fix. (b) synthesized area,
@@ -101,7 +106,12 @@ levels for up to 160 sinks; ``--record`` and ``--release`` at 996e54d,
 which changes no input of the build. Run 26's ``--release`` passes; run
 27's fails only the four checks that Verilator's stop in ``table_race``
 seed 4 leaves open. (t) the grade's change file on a kept copy of run 27's
-final folder, not released.
+final folder, not released. (u) clean builds of both grades from ead4223
+side by side at 8 threads, then the ECO stage and the stages after it
+again at 5cf40eb and at 4211473, which change only ``flow/eco.tcl``; at
+ead4223 run 29 passed at +0.02 ps and run 30 failed 14 scan enable pins'
+slew, at 5cf40eb run 29 failed setup by 5.0 ps and run 30 passed. The
+figures are 4211473's.
 
 A release is the commit on which a clean ``make signoff`` passes, with flow
 inputs equal to those of the run that signed it off.
@@ -109,8 +119,8 @@ Runs 01 to 03 are unplaced or placed estimates. Run 03's hold is with ideal
 clocks. Runs 04 to 09 are signoff's figures on extracted parasitics. Run 09
 changes only the power grid of run 08 (release 1.0).
 
-``runs/signoff.csv`` holds the main figures of run 26 (the 1.0 GHz grade
-of release 1.4), of run 27 (``diffa_cae_1100``) and the ECO sign-offs'
+``runs/signoff.csv`` holds the main figures of run 29 (the 1.0 GHz grade
+of release 1.4), of run 30 (``diffa_cae_1100``) and the ECO sign-offs'
 figures of run 22 (``diffa_cae_eco``) and run 28
 (``diffa_cae_1100_eco``). It is written by
 ``signoff run signoff/diffa_cae.toml --record`` and must not be edited. The

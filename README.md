@@ -11,95 +11,90 @@ and the previous guide row.
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed block of run 26 (the 1.0 GHz grade of release
+The picture shows the routed block of run 29 (the 1.0 GHz grade of release
 1.4): the macro row along the north edge, the datapath below it, the input
 stream on the west edge, the output stream on the east edge and the AHB,
 clock and scan pins on the south edge. The 1.1 GHz grade's routed block of
-run 27 is [doc/layout_1100.png](doc/layout_1100.png), on the same
+run 30 is [doc/layout_1100.png](doc/layout_1100.png), on the same
 footprint.
 
 ## Status
 
-Release 1.4 has two speed grades of the same footprint, built from commit
-ff6dd28 side by side (runs 26 and 27, runs/26_release_1_4.rst): the 1.0 GHz
-grade (`diffa_cae`, `make signoff`) and the 1.1 GHz grade
-(`diffa_cae_1100`, `make signoff GRADE=1100`, build folder
-`build/grade_1100`). The grade is chosen by a package file of each design
-list (`rtl/grade/`), and only the 1.1 GHz grade has the input register
-stage (doc/plan.rst, section 13). Later commits add records, documents,
-the grade's ECO change file, a fix of the class report's JSON reading and
-the ECO stage's router passes, and change no input of the build.
+Release 1.4 has two speed grades of the same footprint, built side by side
+at 8 threads to the final databases of commit 4211473 (runs 29 and 30,
+runs/29_frame_start.rst): the 1.0 GHz grade (`diffa_cae`, `make signoff`)
+and the 1.1 GHz grade (`diffa_cae_1100`, `make signoff GRADE=1100`, build
+folder `build/grade_1100`). The grade is chosen by a package file of each
+design list (`rtl/grade/`), and only the 1.1 GHz grade has the input
+register stage (doc/plan.rst, section 13). In both grades every TUSER beat
+that the pins accept between frames starts its frame, also in the cycle in
+which the core sees the enable request fall (interface specification,
+section 6.3). Later commits add records and documents and change no input
+of the build.
 
-- **1.0 GHz grade: signed off (run 26).** Its netlist has release 1.3's
-  registers under the same names and is proved equal to it (`make
-  netlist-equiv`). Run 26: `make signoff` SIGNOFF PASS, 28 passed;
-  `--record` PASS; `--release` **SIGNOFF PASS, 28 passed**, nothing of
-  `diffa_cae` pending.
-- **1.1 GHz grade: every target met; not signed off, for a tool stop.**
-  Run 27 meets timing at 909 ps at every corner (setup +4.5 ps at SS, hold
-  +8.9 ps at FF), logic power (12.083 mW, at most 13.5), clock power (2.626
-  mW, at most 2.95), IR, the clock tree targets, the footprint (pins equal
-  release 1.3's), scan and SLVT (4.9%). Verilator stops the bench,
-  coverage, mutant and gate-level runs of `table_race` seed 4 before any
-  check, on a negative wait of the locked bench (`tool:` rows in
-  `signoff/pending`; `make function-standin` and `make race-sweep` stand
-  in and pass), so `--release` fails on those four checks and on nothing
-  else. Its metal-only ECO rehearsal (run 28) routed clean and passes every
-  ECO check but the same stopped runs.
+- **1.0 GHz grade: signed off (run 29).** Setup +4.8 ps at SS, hold +5.5
+  ps at FF; logic power 10.548 mW, clock power 2.288 mW. Its netlist has
+  release 1.3's registers under the same names and is proved equal to
+  release 1.3's in every cycle in which the synchronized enable request is
+  high (`make netlist-equiv`); with the request low it differs, by the
+  frame start above.
+- **1.1 GHz grade: signed off (run 30).** Setup +6.5 ps at SS at 909 ps,
+  hold +10.9 ps at FF; logic power 11.981 mW, clock power 2.534 mW.
 
 | Run | Verdict |
 |---|---|
-| 26 `make signoff` (1.0 GHz, ff6dd28) | SIGNOFF PASS, 28 passed; check-floorplan 26/26, scan shift, four-state, views 9/9, pins, branch report, power classes pass |
-| 26 `--record` (996e54d) | SIGNOFF PASS, 27 passed; run 26's figures written to `runs/signoff.csv` |
-| 26 `--release` (996e54d) | **SIGNOFF PASS, 28 passed**, nothing of `diffa_cae` pending |
-| 27 `make signoff GRADE=1100` (ff6dd28) | SIGNOFF FAIL, 22 passed; failed goals (the stale pending row of clock power, which passes) and record (logic power 3% below run 25's); open bench, coverage, mutants, gatesim (Verilator stop); project checks pass |
-| 27 `--record` (996e54d) | SIGNOFF OPEN, 23 passed; open bench, coverage, mutants, gatesim; `diffa_cae_1100` rows written |
-| 27 `--release` (996e54d) | SIGNOFF FAIL, 24 passed; failed bench, coverage, mutants, gatesim (the `tool:` rows), every other check passes |
-| 27 stand-ins | `make function-standin GRADE=1100 STANDIN_CHECKS=design,gatesim`: gatesim 22 of 22 without the stopped runs; `make race-sweep GRADE=1100`: 26 of 40 seeds pass, 0 fail, 14 stopped by Verilator; `make function-standin GRADE=1100` (996e54d): bench 15/15, coverage 3/3, mutants 2/2 |
-| 28 `make eco-rehearsal GRADE=1100` (996e54d, on run 27) | routed clean, metal-only (M1 to M6), spares, views 9/9; ECO sign-off SIGNOFF FAIL, 24 passed (no record row yet), then `--record` SIGNOFF OPEN, 24 passed: open bench, coverage, mutants, gatesim (Verilator stop); stand-in on the patched design list passes |
+| 29 `make signoff` (4211473) | SIGNOFF PASS, 28 passed; check-floorplan 26/26, scan shift, four-state, views 9/9, pins equal release 1.3's, IR at TT, spares, decap, branches, power classes, DRC markers pass |
+| 30 `make signoff GRADE=1100` (4211473) | SIGNOFF PASS, 28 passed; the same project checks pass |
+| 29, 30 `--record` (4211473) | SIGNOFF PASS, 27 passed each; rows of `diffa_cae` and `diffa_cae_1100` written to `runs/signoff.csv` |
+| 29, 30 `--release` | RELEASE29 |
+| 29, 30 at ead4223 and 5cf40eb | the same builds before the last two changes of the ECO stage: run 29 passed at ead4223 with +0.02 ps of setup and failed setup at 5cf40eb (-5.0 ps); run 30 failed the slew of 14 gate clone scan enable pins at ead4223 (0.544 ns against 0.32) and passed at 5cf40eb (runs/29_frame_start.rst, sections 5 and 6) |
+| `make race-sweep`, both grades | 40 of 40 seeds pass at 1.0 and 0.909 ns; on the 1.0 GHz RTL before the mend 5 of 40 failed (seeds 7, 15, 21, 26, 27) |
 
-The README's figures come from runs 26 and 27 (commit ff6dd28) unless
+The README's figures come from runs 29 and 30 (commit 4211473) unless
 another run is named; the table of targets below is release 1.3's (run 21,
 commit 7e1ac08) for the 1.0 GHz grade, and the grade's own is after it.
 
 Releases 1.0 (077234b), 1.1 (9885366), 1.2 (4688c52) and 1.3 (ee39322)
-stay buildable from their commits. The function is unchanged since release
-1.2, and the `ID` register reads release 0x12 in both grades.
+stay buildable from their commits. The function is release 1.2's but for
+the frame start above, and the `ID` register reads release 0x12 in both
+grades.
 
 The RTL was frozen at commit 787dd04, with the outline fixed at 201.960 x
 151.470 um (doc/plan.rst, section 9). Release 1.2 added the `ID` register
 after the freeze for integration (doc/plan.rst, section 9.1), and release
-1.4 the 1.1 GHz grade's input register stage (section 13.4).
+1.4 the 1.1 GHz grade's input register stage and the frame start of both
+grades (section 13.4).
 
-### 1.1 GHz grade (run 27, commit ff6dd28)
+### 1.1 GHz grade (run 30, commit 4211473)
 
 | Target | Limit | Measured |
 |---|---|---|
-| Setup at SS, TT, FF in `func` at 909 ps | >= 0 | +4.5, +120.7, +168.1 ps |
-| Hold at SS, TT, FF in `func` | >= 0 | +35.2, +20.4, +8.9 ps |
-| Setup in `shift` | >= 0 | +4,740.0 ps |
-| Logic power, workload at SS | <= 13.5 mW | 12.083 mW |
-| Clock power, workload at SS | <= 2.95 mW | 2.626 mW |
-| Power at SS | | 85.3 mW, 73.2 mW of it SRAM at 11.0, 6.6 and 3.3 mW a macro (estimate) |
-| SLVT share | <= 25% | 4.9% of 47,285 cells, each class within its budget (doc/plan.rst, 13.8) |
+| Setup at SS, TT, FF in `func` at 909 ps | >= 0 | +6.5, +121.2, +170.2 ps |
+| Hold at SS, TT, FF in `func` | >= 0 | +26.8, +20.6, +10.9 ps |
+| Setup in `shift` | >= 0 | +4,735.6 ps |
+| Logic power, workload at SS | <= 13.5 mW | 11.981 mW |
+| Clock power, workload at SS | <= 2.95 mW | 2.534 mW |
+| Power at SS | | 85.2 mW, 73.2 mW of it SRAM at 11.0, 6.6 and 3.3 mW a macro (estimate) |
+| SLVT share | <= 25% | 4.1% of 47,436 cells (1,945), each class within its budget (doc/plan.rst, 13.8) |
 | Static IR drop, worst rail at SS | <= 1.5% | 0.90% (estimate) |
-| Branch means of `clk`, insertion, port registers | 40 ps, 300 ps, 35 ps | 27.9 ps, 256.2 ps, 13.0 ps |
-| Clock slew at TT | <= 60 ps | 50.8 ps |
+| Branch means of `clk`, insertion, port registers | 40 ps, 300 ps, 35 ps | 28.7 ps, 253.5 ps, 11.2 ps |
+| Clock slew at TT | <= 60 ps | 49.5 ps |
 | Pins and outline | equal to release 1.3's | all pin rectangles equal (`make pin-compare`) |
 | Scan | 16 balanced chains | 16 of 431 or 432 flops |
-| Throughput, bit-exact | 1000 pixels per kcycle | 1000; bench 15 of 16 and gate-level 22 of 24 (the rest stopped by Verilator), stand-ins pass |
+| Throughput, bit-exact | 1000 pixels per kcycle | 1000; bench 16 of 16, gate-level 24 of 24 |
 | DRC, LVS, router | 0 judged, clean, 0 | 0, clean, 0 |
 
-The 1.0 GHz grade's run 26: setup +19.2, +123.2, +180.6 ps and hold +9.7,
-+10.6, +9.9 ps at SS, TT, FF; logic power 10.517 mW, clock power 2.257
-mW; 45,811 cells, 2.2% SLVT (runs/26_release_1_4.rst, section 5).
+The 1.0 GHz grade's run 29: setup +4.8, +100.9, +151.5 ps and hold +23.2,
++13.2, +5.5 ps at SS, TT, FF; logic power 10.548 mW, clock power 2.288
+mW; 45,880 cells, 2.2% SLVT; branch means of `clk` within 26.2 ps
+(runs/29_frame_start.rst, section 8).
 
 ## Targets and results
 
 The targets of the specification, and the power and clock targets of
 release 1.3, are compared with the results of run 21 (commit 7e1ac08, the
-1.0 GHz grade as released in 1.3) in the following table; run 26's
-figures are in runs/26_release_1_4.rst, section 5. SRAM figures rest on
+1.0 GHz grade as released in 1.3) in the following table; run 29's
+figures are in runs/29_frame_start.rst, section 8. SRAM figures rest on
 typical-only abstract models and are estimates.
 
 | Target | Limit | Measured |
@@ -146,26 +141,27 @@ here.
 
 ## Open points and known weaknesses
 
-- 1.1 GHz grade, not signed off: Verilator stops `table_race` seed 4 at
-  0.909 ns ("Missed a time slot") in bench, coverage, mutants and
-  gate-level runs, and in the grade's ECO sign-off. The locked bench's
-  `offer_tuser_at` waits `HCLK_PERIOD / 2 + offset` with offsets down to
-  -2.5 ns; on a printing copy of the bench, all 14 of 40 seeds that asked
-  for a negative wait stopped and no other (runs/26_release_1_4.rst,
-  section 7). The bench is locked, so the rows stay `tool:` rows, and
-  `--release` of the grade fails on these four checks alone.
-- Both grades before release 1.4's 1.1 GHz stage: a TUSER beat accepted in
-  the cycle in which the synchronized request falls is dropped. The locked
-  bench's table race fails on seeds 21, 27 and 29 at 1.0 ns on release
-  1.3's RTL (`make race-sweep`); the 1.0 GHz grade keeps it, since its
-  netlist must equal release 1.3's, and the 1.1 GHz grade mends it.
-- The 1.0 GHz grade of release 1.4 (run 26) has hold +9.7 ps at SS against
-  +35.0 in run 21, from a different but equivalent netlist text, and a
-  two-level `hclk` top tree (insertion 13 ps shorter at SS,
-  doc/integration.rst, section 2.2).
-- In run 27 one endpoint (`u_winner.held_cost[0]`) left detailed routing
-  26 ps short and only the ECO stage's path twins closed it (+4.5 ps);
-  the grade has the least setup margin of any release.
+- The 1.0 GHz grade has the least setup margin of its releases: +4.8 ps
+  at SS on the step copies, from `s_axis_tvalid` through ten SLVT cells of
+  the step decision, with the copies' clock 44 ps before the input
+  budget's reference (run 26: +19.2 ps on another mapping of the same
+  logic). The ECO stage's SLVT twins of those copies gave 4.7 ps of it.
+  Reroutes of the ECO stage moved this path by up to 8 ps in the trials
+  (runs/29_frame_start.rst, sections 5 to 7). A later clock skew of the
+  copies (their launch paths have over 400 ps to spare) was not tried.
+- The 1.0 GHz grade's hold at FF is +5.5 ps (run 26: +9.9), and hold
+  inside a top can read a few ps less than the block alone.
+- In run 30 the ECO stage's path twins closed `u_winner.held_cost[0]`
+  (+6.5 ps) after detailed routing left the grade 5.9 ps short.
+- The scan enable net of a clock gate also serves the gate's clones, which
+  the tree stage places up to 90 um away, and the repairs before routing
+  judge that net on estimated wires. In run 30 it reached 0.544 ns of
+  slew; the ECO stage now buffers such loads on the routed database, which
+  costs a reroute of every net (flow/eco.tcl). The threshold stage reports
+  the miss and does not stop on it.
+- The grade's netlist differs in text from run 27's, since any change of
+  an RTL file renumbers Yosys's cells, so run 30 is a new layout of logic
+  proved equal to run 27's.
 
 - The gate clock arrivals of `clk` lie within 11.9 ps on the global route
   but spread over 17.3 ps after routing. The branch trim of the threshold
@@ -179,8 +175,6 @@ here.
   setting removes them; the V1 case would need a V1 obstruction in a
   run-time copy of the cell LEF, which was not made
   (runs/21_release_1_3.rst, section 6).
-- Hold at FF is +13.3 ps at the block. Flat timing at a top can read a few
-  ps less.
 - `repair_timing -setup` crashed (segmentation fault in RepairSetup) on the
   routed database whenever it had an endpoint to repair, so the ECO stage
   does not repair setup beyond the clock gates' SLVT twins. A timing ECO
@@ -228,6 +222,14 @@ signed-off release 1.3 (run 22,
 [runs/22_eco_rehearsal_1_3.rst](runs/22_eco_rehearsal_1_3.rst)) the change
 routed with no violation, moved none of 2,477 held nets and the same 11
 masks, and passed the metal-only check.
+
+The change files `eco/rehearsal` and `eco/rehearsal_1100` name gate nets
+of runs 26 and 27, whose netlists the layouts of runs 29 and 30 no longer
+have. They stay in the tree, outside the build and CI, and run at commit
+f31a74f on kept copies of those runs' final folders (run 28 was the last,
+runs/26_release_1_4.rst, section 8). `make netlist-equiv` without its hold
+of the enable request (`EQUIV_HOLD=`) held for the 1.0 GHz grade up to
+the same commit.
 
 ## Hand-off views
 
@@ -289,14 +291,13 @@ integration.
     make class-report         # failing endpoints and their cells by path class, worst 20 in detail
     make worst-paths          # worst 10 setup endpoints at SS and hold endpoints at FF
     make pin-compare          # the abstract's pins and outline against release 1.3's
-    make netlist-equiv        # the 1.0 GHz netlist against release 1.3's (make release-netlist first)
-    make race-sweep           # the locked bench's table race over 40 seeds
-    make function-standin     # bench, coverage, mutants without the runs that Verilator stops
+    make netlist-equiv        # the 1.0 GHz netlist against release 1.3's with the enable request held high (make release-netlist first)
+    make race-sweep           # the locked bench's table race over 40 seeds, each of which must pass
 
 `make ci` runs its checks as jobs of one make (`CI_JOBS`, 8), the 1.1 GHz
 grade's through its early sign-off among them: from a clean clone with an
-empty HOME it took 8.9 minutes (531 s) at THREADS=4 on commit ae0a084,
-and 10.9 minutes at ae1f44a beside three sign-off runs (7.6 minutes at
+empty HOME it took 9.1 minutes (544 s) at THREADS=4 on commit 9196873,
+beside two flow runs, and 10.9 minutes at ae1f44a beside three sign-off runs (7.6 minutes at
 7e1ac08, before the grade).
 `build/` holds every product and can be a link to a cache folder. The flow
 needs OpenROAD, Yosys with `read_slang`, OpenSTA, Verilator, Icarus
