@@ -198,6 +198,15 @@ Run and command                    Verdict
 (4211473)                          against run 27's row); the same project
                                    checks pass, scan shift 16 chains of 431
                                    to 432
+29, 30 ``--record`` (4211473)      SIGNOFF PASS, 27 passed each; the rows of
+                                   ``diffa_cae`` and ``diffa_cae_1100`` in
+                                   ``runs/signoff.csv`` written
+29, 30 ``--release`` (ae31097)     SIGNOFF PASS, 29 passed each, in a
+                                   checkout that has the lock beside it (lock
+                                   3 of 3; the build checkouts have none, so
+                                   lock was not applicable there), with
+                                   ``-D final`` and ``-D synth`` naming the
+                                   runs' folders; record 19 of 19
 ================================== ==========================================
 
 8 Figures (SS unless noted)

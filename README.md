@@ -32,13 +32,13 @@ which the core sees the enable request fall (interface specification,
 section 6.3). Later commits add records and documents and change no input
 of the build.
 
-- **1.0 GHz grade: signed off (run 29).** Setup +4.8 ps at SS, hold +5.5
+- **1.0 GHz grade: signed off (run 29, `--release` SIGNOFF PASS).** Setup +4.8 ps at SS, hold +5.5
   ps at FF; logic power 10.548 mW, clock power 2.288 mW. Its netlist has
   release 1.3's registers under the same names and is proved equal to
   release 1.3's in every cycle in which the synchronized enable request is
   high (`make netlist-equiv`); with the request low it differs, by the
   frame start above.
-- **1.1 GHz grade: signed off (run 30).** Setup +6.5 ps at SS at 909 ps,
+- **1.1 GHz grade: signed off (run 30, `--release` SIGNOFF PASS).** Setup +6.5 ps at SS at 909 ps,
   hold +10.9 ps at FF; logic power 11.981 mW, clock power 2.534 mW.
 
 | Run | Verdict |
@@ -46,7 +46,7 @@ of the build.
 | 29 `make signoff` (4211473) | SIGNOFF PASS, 28 passed; check-floorplan 26/26, scan shift, four-state, views 9/9, pins equal release 1.3's, IR at TT, spares, decap, branches, power classes, DRC markers pass |
 | 30 `make signoff GRADE=1100` (4211473) | SIGNOFF PASS, 28 passed; the same project checks pass |
 | 29, 30 `--record` (4211473) | SIGNOFF PASS, 27 passed each; rows of `diffa_cae` and `diffa_cae_1100` written to `runs/signoff.csv` |
-| 29, 30 `--release` | RELEASE29 |
+| 29, 30 `--release` (ae31097, in a checkout beside the lock) | **SIGNOFF PASS, 29 passed each**, lock 3 of 3, record 19 of 19, nothing pending |
 | 29, 30 at ead4223 and 5cf40eb | the same builds before the last two changes of the ECO stage: run 29 passed at ead4223 with +0.02 ps of setup and failed setup at 5cf40eb (-5.0 ps); run 30 failed the slew of 14 gate clone scan enable pins at ead4223 (0.544 ns against 0.32) and passed at 5cf40eb (runs/29_frame_start.rst, sections 5 and 6) |
 | `make race-sweep`, both grades | 40 of 40 seeds pass at 1.0 and 0.909 ns; on the 1.0 GHz RTL before the mend 5 of 40 failed (seeds 7, 15, 21, 26, 27) |
 
