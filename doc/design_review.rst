@@ -205,9 +205,10 @@ S1   At 909 ps the 550 ps input budget    high     1.1 GHz grade: every s_axis i
      leaves -57 to -77 ps on s_axis to             enters an ungated register, a      grade (all runs, with
      the step copies and gate enables;             three-entry buffer follows,        stalls), throughput
      run 21 at 909 ps: -75.4 ps. A plain           s_axis_tready reserves room for    1000 pixels/kcycle,
-     register before a two-entry skid              the registered beat and falls a    make race-sweep
-     buffer would pass two beats in                cycle before a frame's last beat   GRADE=1100, make
-     three.                                        (plan 13.4).                       class-report (input)
+     register before a two-entry skid              the registered beat and is 0 for   make race-sweep
+     buffer would pass two beats in                a cycle after it was 1 with only   GRADE=1100, make
+     three.                                        a frame's last beat left (plan     class-report (input)
+                                                   13.4).
 S2   SLVT on all 32 horizontal loops      high     SLVT by slack with a budget by     make check-floorplan
      would be about 13,100 cells, 28.6%            class of at most 25% of placed     (SLVT share), make
      of 45,887, before the Booth-select            cells, from run 21 timed at        class-report

@@ -727,10 +727,10 @@ Input stream latency     beat to head in one cycle  one more cycle: ungated
                                                     three-entry buffer
 ``s_axis_tready``        falls when the skid fills  reserves an entry for the
                                                     registered beat; 0 for one
-                                                    cycle after a cycle in
-                                                    which only the frame's
-                                                    last beat was left and
-                                                    none was offered
+                                                    cycle after each cycle in
+                                                    which it was 1, only the
+                                                    frame's last beat was left
+                                                    and none was offered
 Macro power for IR       10, 6, 3 mW a macro        11.0, 6.6, 3.3 mW
 Power at SS, workload    77.2 mW                    85.2 mW
 Logic, clock power       10.548, 2.288 mW           11.981, 2.534 mW

@@ -26,10 +26,10 @@ Bit positions scale with ``LANES`` as noted.
 The ports are listed in the following table. Every port is synchronous to
 the clock named in the third column.
 
-=================== === ===== =======================================
+=================== === ===== ===================================================
 Port                Dir Clock Description
-=================== === ===== =======================================
-clk                 in  --    core clock, 1.0 GHz
+=================== === ===== ===================================================
+clk                 in  --    core clock, 1.0 GHz (1.1 GHz in the 1.1 GHz grade)
 rst_n               in  async core reset, active low
 hclk                in  --    fabric clock, 400 MHz
 hresetn             in  hclk  fabric reset, active low
@@ -57,7 +57,7 @@ irq                 out hclk  interrupt, active high, level
 scan_en             in  --    scan shift enable, 0 in functional mode
 scan_in[15:0]       in  --    scan chain inputs
 scan_out[15:0]      out --    scan chain outputs
-=================== === ===== =======================================
+=================== === ===== ===================================================
 
 ``scan_en`` must be held at 0 in functional operation. ``scan_out`` is driven
 low in the RTL and connected to the chains by the flow.
@@ -281,10 +281,11 @@ into its working copy, so every frame runs with one configuration.
 
 Within a frame, the engine accepts one beat per cycle while the source offers
 one and the output has room, so rows and stripes follow back to back with no
-idle cycle. ``s_axis_tready`` comes from a flip-flop and the input has a
-two-entry skid buffer. In the 1.1 GHz grade, ``s_axis_tready`` is 0 for one
-cycle after a cycle in which only the frame's last beat was left and none
-was offered.
+idle cycle. ``s_axis_tready`` comes from a flip-flop. The input has a
+two-entry skid buffer, and in the 1.1 GHz grade an input register ahead of a
+three-entry buffer. In the 1.1 GHz grade, ``s_axis_tready`` is 0 for one
+cycle after each cycle in which it was 1, only the frame's last beat was left
+and none was offered.
 
 After the last beat of a frame, ``s_axis_tready`` is 0 while the engine
 drains the pipeline with bubble steps, in pass 1 including the reversed last

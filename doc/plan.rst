@@ -56,7 +56,8 @@ in the following table in data order.
 Stage       Unit                      Work
 =========== ========================= ==========================================
 I           ``in_port``               two-entry skid buffer, ``s_axis_tready``
-                                      from a flip-flop
+                                      from a flip-flop (1.1 GHz grade: input
+                                      register and three entries, 13.4)
 W1 to W3    ``weight_unit``,          previous guide row read at the column
             ``guide_row``             address, d_h and d_v, table look-up. The
                                       costs are delayed alongside
@@ -1606,11 +1607,12 @@ is the handshake at the pins. The buffer behind it holds three entries
 (head, skid, second skid). ``s_axis_tready`` is a flip-flop that reserves
 room for the beat in the register: with ``fill`` counting the entries, it
 stays high while the entries after this cycle plus the beat that may be
-accepted now leave one free. Ahead of the frame's last beat it falls for
-one cycle (``last_near`` of ``seq``), because a beat accepted in that cycle
-may be the last, and no beat of the next frame may follow it in. Steady
-traffic keeps one entry and the ready high, so throughput stays one beat a
-cycle (1000 pixels per kcycle in ``+test=workload``).
+accepted now leave one free. It is 0 for one cycle after each cycle in
+which it was 1 with only the frame's last beat left and none offered
+(``last_near`` of ``seq``, doc/interface.rst, section 6.2), because a beat
+accepted in such a cycle may be the last, and no beat of the next frame may
+follow it in. Steady traffic keeps one entry and the ready high, so
+throughput stays one beat a cycle (1000 pixels per kcycle in ``+test=workload``).
 
 The sequencer's step decision, frame start, gate enables and beat count
 take the registered beat. A TUSER beat accepted in ``FRAME_WAIT`` keeps the
