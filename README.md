@@ -296,9 +296,10 @@ integration.
 
 `make ci` runs its checks as jobs of one make (`CI_JOBS`, 8), the 1.1 GHz
 grade's through its early sign-off among them: from a clean clone with an
-empty HOME it took 8.8 minutes (525 s) at THREADS=4 on commit 09b8f39
-(9.1 minutes at 9196873 beside two flow runs), and 10.9 minutes at ae1f44a beside three sign-off runs (7.6 minutes at
-7e1ac08, before the grade).
+empty HOME it took 8.2 minutes (489 s) at THREADS=4 on commit c29d759
+with the machine otherwise idle (9.1 minutes at 9196873 beside two flow
+runs, 10.9 minutes at ae1f44a beside three sign-off runs, and 7.6 minutes
+at 7e1ac08, before the grade).
 `build/` holds every product and can be a link to a cache folder. The flow
 needs OpenROAD, Yosys with `read_slang`, OpenSTA, Verilator, Icarus
 Verilog, KLayout, ImageMagick (for `make picture`), Python 3 with pytest,
